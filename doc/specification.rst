@@ -1,0 +1,418 @@
+Ridgeback-FRE specification
+===========================
+
+Ridgeback-FRE is the remote page-fault replay engine of the GPU's scale-up
+endpoint. Remote loads and stores that miss translation are parked in a buffer
+of 2,048 one-beat entries, the faulted pages are reported to the host, and
+every ordering stream is replayed in its original order once its pages are
+mapped again. The endpoint has two copies of the block. The translation unit
+lies to the west and the request merge to the east.
+
+The block is one flat level, `ridgeback_fre`, in ASAP7 at 1.1 GHz (`clk`,
+909 ps). It is built around eight buffer banks of three SRAM macros each, a
+west band that holds the park and order logic, a west-to-east spine that
+carries beats to and from the banks, and an east band that holds the replay
+egress. What is seen at the ports and registers is given in the interface
+document (Ridgeback-FRE interface). This document gives how the block is
+built.
+
+Sizes
+-----
+
+============================  ============================================
+Item                          Value
+============================  ============================================
+Park ports                    4, 320 bits (256 data, 64 header)
+Replay ports                  2, 320 bits
+Buffer                        2,048 entries in 8 banks of 256
+Entry number                  11 bits, bank in 10:8, index in 7:0
+Ordering streams              STREAMS, planned 64, 32 to 128
+Fault table                   16 entries
+Link write queue              8 per bank
+Grants in flight              at most 10 (2 a cycle over stages 0 to 4)
+Egress storage and credits    10 per replay port (8-slot FIFO, 2 port registers)
+============================  ============================================
+
+Units
+-----
+
+=====================  ===============================  =====================
+Module                 Instances                        Place
+=====================  ===============================  =====================
+fre_park_ingress       u_ingress_0 .. 3                 west band
+fre_park_unit          u_park_unit                      west band
+fre_order_tracker      u_order_tracker                  west band
+fre_fault_reporter     u_fault_reporter                 west end of spine
+fre_replay_arbiter     u_replay_arbiter                 west band
+fre_bank_station       u_station_0 .. 7                 bank channel, spine
+fre_replay_egress      u_egress_0, 1                    spine east, east band
+fre_axil_regs          u_regs                           middle of spine
+fre_clock_divider      u_clocking                       middle of spine
+fre_clock_gate         inside the units                 beside its registers
+fre_sync               inside fre_clock_divider         middle of spine
+fre_sram_payload       u_station_N/u_payload            bank N
+fre_sram_header        u_station_N/u_header             bank N
+fre_sram_link          u_station_N/u_link               bank N
+=====================  ===============================  =====================
+
+Each SRAM wrapper holds one macro named `u_ram`: `fakeram7_256x256`,
+`fakeram_256x64` or `fakeregfile_128x64`. The flow finds the macros by their
+master and by the station number in their instance names.
+
+Cycle naming
+------------
+
+Edge k is the rising edge of `clk` that starts cycle k. A register "in cycle
+k" is loaded at edge k and drives its output through cycle k. A falling-edge
+register in cycle k is loaded at the falling edge in the middle of cycle k.
+An SRAM access "at the end of cycle k" happens at edge k+1.
+
+Park path
+---------
+
+=====  ===================================================  ==============
+Cycle  Step                                                 Place
+=====  ===================================================  ==============
+A0     transfer at the port; beat enters the ingress        west edge
+       register (or the skid register) at the end of A0
+A1     park decision: table lookup, tail loop, bank pick,   west band
+       link write, stall; A1 register at the end of A1
+A2     beat crosses the spine to the station register       spine
+A3     falling-edge launch register; payload and header     bank channel
+       SRAMs write at the end of A3
+=====  ===================================================  ==============
+
+The A1 decision treats the four ports as one pipe in port order. It is
+computed for all waiting beats at once, as if every older beat parks, and the
+first beat that cannot park stops itself and every younger beat. A beat cannot
+park when
+
+* it is a miss that needs a new fault table entry and no entry is free,
+* fewer banks are eligible than beats that need one (a bank is eligible when
+  it holds a free entry, is not read at the edge that ends A3, and was not
+  picked by an older port in the same cycle), or
+* it chains behind a tail whose bank has fewer link queue credits than the
+  link writes sent to it this cycle, its own included.
+
+Each port has an ingress register and a skid register. `ready` is registered:
+it is high in the next cycle only if no beat is held and the port's skid
+register will be empty. A beat that was eligible and did not park is marked
+held. While any beat is held only held beats are eligible, in port order, so a
+stall never lets a younger beat overtake an older one. Once the held beats
+have parked, the skid registers move into the ingress registers and all ports
+are eligible again.
+
+Banks are picked in order of preference: banks whose free count is at least
+64 come first, starting from a pointer that moves on by the number of picks,
+then the others in the same rotation. The free map of each bank is 256 bits;
+the first free index of every bank is found one cycle ahead and registered, so
+A1 uses it directly. An entry freed by the page check in cycle k can be picked
+again from cycle k+2.
+
+Fault table
+-----------
+
+The fault table has 16 entries of `valid`, `page[35:0]`, `write`, `stream`
+and `record_pending`. In A1 every miss compares its page with every valid
+entry and with the misses of older ports in the same cycle. A load miss
+matches any entry that holds its page; a store miss matches only one marked
+write. A miss that matches merges; the lowest matching index is used. A miss
+that does not match takes the lowest free index, the next one the next free
+index, and so on in port order; its entry is marked write for a store. An
+entry freed by a resume in cycle k is free for allocation from cycle k+1. An
+entry taken in A1 sets `record_pending`; records go out in index order, one
+every two cycles at most, from a registered output stage loaded only when it
+is empty.
+
+A resume is taken into a port register and acts in the next cycle (the resume
+cycle). If the index is valid and holds the page, the entry is freed in that
+cycle, and from that cycle on the index matches no A1 lookup and no page
+check. Every stream stopped on the index is released in the same cycle, and
+a stop on that index written in that cycle is written as released. The freed
+entry's `record_pending` is cleared; a record already in the output stage
+stays there until taken.
+
+Order tracker
+-------------
+
+Per stream the tracker keeps `head` and `tail` (11 bits each), `head_valid`,
+`stopped`, `stop_index[3:0]`, `busy` (an entry of the stream is between grant
+and page check), `outstanding[3:0]` (beats granted and not yet taken at a
+replay port or squashed) and `port` (the replay port of those beats).
+
+In A1, a beat of stream s chains behind the newest beat of s among older ports
+of the same cycle, or else behind `tail[s]`. The tail loop is one cycle over
+all four ports: the new `tail[s]` is the entry of the youngest port that
+parked into s. A beat that chains behind an existing entry e queues the link
+write `link[e] = new entry` into the link queue of e's bank. If e is in the
+in-flight grant table (described under Replay), the new entry is also written
+into e's `next` field. A beat into an empty stream sets `head`. If it is a
+miss, the stream starts stopped on the beat's table index; otherwise it is
+released.
+
+`parked[s]` is registered. It is loaded with the OR of
+
+* `head_valid[s]` after this cycle's updates,
+* `outstanding[s]` not zero after this cycle's updates, and
+* any valid ingress or skid register holding a beat of s,
+
+so it rises two cycles after the first park transfer of s and falls two
+cycles after the replay transfer of the last beat of s. The replay transfer
+is reported by the egress from a register loaded at the transfer edge, and
+crosses the die in the next cycle straight into this OR.
+
+Replay path
+-----------
+
+=====  ===================================================  ==============
+Cycle  Step                                                 Place
+=====  ===================================================  ==============
+-1     pick: two released streams in two banks, each with   west band
+       a credit of its port; credit taken
+0      grant register                                       west band
+1      station command register                             channel mouth
+2      station register; falling-edge launch register;      bank channel
+       SRAM read at the end of cycle 2
+3      SRAM outputs to the gather register and to the       spine
+       walker register
+4      page check at the walker; gather register            west band,
+                                                            spine east
+5      squash bit crosses east; squash stage register;      east band
+       egress FIFO write at the end of cycle 5
+6      egress FIFO                                          east band
+7      replay port register: the beat is at the port        east edge
+=====  ===================================================  ==============
+
+The station register of a bank serves both paths: at an edge it takes either
+the write beat from the A1 register or the read command from the station
+command register. The grant for the SRAM edge at the end of cycle 2 is
+registered at edge 0, and the park unit picks the write banks for that edge
+in A1 = cycle 0, when the grant register already holds it, so it always sees
+the grants of the edge it writes and steers around them. Two reads and four
+writes always fit in eight banks while the free banks hold entries.
+
+The pick is round-robin over streams that are released, have a valid head and
+are not busy. Grant slot 0 feeds replay port 0 and slot 1 replay port 1. A
+stream with `outstanding` not zero may only be picked for its `port`. Slot 1
+may not pick the stream or the bank of slot 0. The two slots take turns at
+priority from cycle to cycle. A grant sets `busy` and increments
+`outstanding`.
+
+A grant reads the payload, header and link of the head entry. The link word
+and the header page come back to the walker register at the end of cycle 3.
+In cycle 4 the page check compares the page with every valid fault table
+entry not freed in this cycle. If one matches, the beat is squashed, the
+stream stops on the lowest matching index, `head` stays on the entry and
+`outstanding` is decremented. Otherwise the entry is freed and the head moves
+on: the stream is empty if the entry is the tail and no park chains behind it
+in this cycle; else the new head is the park's new entry if it chains behind
+the entry in this cycle, else the `next` field if set, else the link read. In
+both cases `busy` clears, and the stream can be picked again in cycle 5, so
+one stream alone replays one beat every six cycles. The squash bit is
+registered at edge 5 and reaches the egress in cycle 5.
+
+The in-flight grant table is the grant pipeline itself, stages 0 to 4, two
+slots a stage, each with stream, entry, `next_valid` and `next`. A link for an
+entry granted in cycle 0 that was queued by a park whose A1 was cycle 0 or
+earlier reaches the bank's queue at edge 2 at the latest, so it is in the link
+SRAM or in the queue when the read is launched in cycle 2, and the read takes
+it through the bypass. A park whose A1 is in cycles 0 to 4 and that chains
+behind the granted entry also writes the `next` field, and one in cycle 4 is
+settled inside the tail loop.
+
+Links
+-----
+
+A link SRAM word holds the links of two entries: entry index i is in word
+i[7:1], half i[0], bits 10:0 of the half (bits 31:11 are zero). A link write
+uses the bit mask of its half. Each bank queues link writes in a FIFO of 8
+that takes up to four writes a cycle, in port order, from the A1 register at
+edge 2, and writes one a cycle to the SRAM. A read of a link word launched in
+cycle 2 compares its index with every queued write and takes the newest match
+instead of the SRAM half (the bypass, registered with the read). If the queue
+head's word is the word being read at the same edge, the write waits one
+cycle and stays visible to the bypass, because a 1R1W macro gives no defined
+read data while the same word is written. The project's model of
+`fakeregfile_128x64` returns an unknown word on such a collision.
+
+The park unit keeps 8 credits per bank for the link queues, takes one for
+each link write it sends and gets one back, a cycle late, for each write the
+bank sends to its SRAM.
+
+Egress and credits
+------------------
+
+Each replay port has a gather register (cycle 4) selecting its granted bank
+from the eight station outputs, a squash stage register (cycle 5), a FIFO of 8
+beats and two port registers used in turn, with the port's valid and beat
+taken from the one whose turn it is. `replay_ready` moves the turn and nothing
+wider, and it is also registered (the accept register) with the stream of the
+beat taken. The arbiter registers the accept again at the west band and
+returns the credit; a squash returns the credit at the walker. Credits: one is
+taken at the pick (cycle -1), the beat reaches the port at the earliest in
+cycle 7, the transfer is registered at edge 8 and the credit is usable for the
+pick in cycle 9. The loop is ten cycles, and 10 credits with 10 slots of
+storage keep one beat a cycle on each port.
+
+Replay latency is fixed: every grant whose beat is not squashed writes the
+egress FIFO at the end of cycle 5, and reaches the port register at edge 7
+when the port's FIFO and port registers are empty. This is asserted in the RTL
+for every bank.
+
+Clocks
+------
+
+`clk` enters at the middle of the south edge. `axil_clk` is `clk` through an
+ICG (`fre_clock_gate` around `ICGx1_ASAP7_75t_R`) whose enable is
+`half_rate_phase` registered on `clk`, and whose test enable is `scan_en`.
+The phase register has no reset; it is known after the first `clk` edge. A
+second register holds the previous phase, and two equal values raise
+`phase_error`. In the SDC, `axil_clk` is a generated clock on the ICG output,
+divide by two with master edges 1, 2 and 5.
+
+Wide registers are clock-gated by their valid through `fre_clock_gate`. The
+SRAM inputs are launched from falling-edge registers in the bank channel, which
+gives the macros' 50 ps hold half a period and still leaves about 300 ps of
+setup.
+
+Resets
+------
+
+Every register uses a synchronous, active-high reset, because ASAP7 scan flops
+have no asynchronous reset. `fre_clock_divider` holds the reset logic:
+
+* `rst_n` through a two-register `fre_sync` on `clk` gives
+  `core_reset_request`. Core ports lower their readies and valids from the
+  next edge.
+* `core_reset` is `core_reset_request` delayed by three `clk` registers. It
+  resets the core logic. The delay lets an AXI4-Lite access taken at the last
+  `axil_clk` edge before the readies fall reach the core registers first.
+* `rst_axil_n` through a two-register `fre_sync` on `axil_clk` gives
+  `axil_reset_request`, which lowers the AXI4-Lite readies, and
+  `axil_reset`, one `axil_clk` register later, which resets the slave's
+  protocol state.
+* The AXI4-Lite readies are low while `core_reset_request`, `core_reset`,
+  `axil_reset_request` or `axil_reset` is high.
+
+Each reset must stay low at the pin for at least 8 `clk` cycles: two to pass
+the synchronizer, two for an `axil_clk` edge to lower the readies, three for
+the delay, and one edge for the reset itself.
+
+Scan
+----
+
+Every register is replaced by a scan flop (`SDFHx1_ASAP7_75t_R`, or
+`SDFLx1_ASAP7_75t_R` for the falling-edge launch registers) and stitched into
+16 chains by location. Scan flops have a QN output only, so chains invert.
+Falling-edge flops are grouped at the ends of their chains. No chain ends on a
+synchronizer's first stage. In shift (`scan_en` high) every ICG is open, so
+every register sees `clk`.
+
+Memories
+--------
+
+======================  =========================  ==============  ==============
+Use                     Macro                      Size (um)       Clock pins
+======================  =========================  ==============  ==============
+Payload, 256 x 256      fakeram7_256x256           33.25 x 84.0    clk
+Header, 256 x 64        fakeram_256x64             16.72 x 42.0    clk
+Link, 1R1W 128 x 64     fakeregfile_128x64         8.36 x 33.6     rclk, wclk
+======================  =========================  ==============  ==============
+
+The 24 macros have 32 clock pins. Their Liberty is a typical view only,
+derated by 10% at sign-off: read clock-to-output 218 ps, setup and hold 50 ps
+on every input. All signal pins are on the west edge in M4.
+
+Unit boundaries
+---------------
+
+All signals below are in the core domain. `reset` is `core_reset` and
+`reset_request` is `core_reset_request`.
+
+Ingress to park unit (per port p):
+
+======================  ====  ======================================================
+Signal                  Bits  Meaning
+======================  ====  ======================================================
+head_valid              1     ingress register holds a beat
+head_beat               320   that beat
+skid_valid              1     skid register holds a beat
+skid_stream             7     stream field of that beat
+head_take               1     (in) the head parks in this cycle
+ready_allow             1     (in) no beat will be held in the next cycle
+======================  ====  ======================================================
+
+Park unit (A1 register, valid in A2) to every station:
+
+======================  ========  ==============================================
+Signal                  Bits      Meaning
+======================  ========  ==============================================
+park_write_valid        4         one per port
+park_write_bank         4 x 3
+park_write_index        4 x 8
+park_write_beat         4 x 320
+link_write_valid        4
+link_write_bank         4 x 3     bank of the entry that is chained behind
+link_write_index        4 x 8     index of that entry
+link_write_next         4 x 11    the new entry
+======================  ========  ==============================================
+
+Arbiter (grant register, cycle 0) to every station and to both egresses:
+
+======================  ========  ==============================================
+Signal                  Bits      Meaning
+======================  ========  ==============================================
+grant_valid             2         slot g feeds replay port g
+grant_bank              2 x 3
+grant_index             2 x 8
+======================  ========  ==============================================
+
+Station b to the walker and the egresses (cycle 3, straight from the macros):
+
+======================  ========  ==============================================
+Signal                  Bits      Meaning
+======================  ========  ==============================================
+read_payload            256
+read_header             64
+read_link               11        after the bypass
+link_queue_pop          1         registered: a queued link went to the SRAM
+======================  ========  ==============================================
+
+Walker to egress g: `squash[g]`, registered at edge 5, for the beat in the
+squash stage. Egress g to the tracker and the arbiter: `accept_valid[g]` and
+`accept_stream[g][6:0]`, loaded at the transfer edge.
+
+Floorplan
+---------
+
+Banks 0 to 3 form a north row and banks 4 to 7 a south row, west to east,
+each against its edge. In a bank the payload macro (MY, pins east) and the
+header-over-link stack (R0, pins west) face each other across a 10 um bank
+channel that holds the falling-edge launch registers. Between the rows a
+west-to-east spine carries the four write beats east and the two replay buses
+gathered toward the east. The west band holds the ingress, park unit, order
+tracker, arbiter and fault reporter; the east band holds the egress. The
+registers unit and the clocking and reset units sit in the middle of the
+spine. The first die is 292 x 195 um, sized from the budget below.
+
+Budgets
+-------
+
+===============================================  =======  ========
+Unit (STREAMS = 64)                              Flops    Cells
+===============================================  =======  ========
+Park ingress (beat and skid, four ports)         2,600    3,500
+Park unit (free maps, pick, A1 register)         3,400    9,000
+Order tracker                                    2,300    8,000
+Link queues                                      1,300    3,500
+Bank stations (station, command, falling edge)   5,900    11,000
+Replay arbiter (with the in-flight table)        700      3,500
+Replay egress (gather, FIFO, port registers)     7,700    13,000
+Fault reporter                                   900      4,500
+Registers                                        600      2,500
+Total                                            25,400   58,500
+===============================================  =======  ========
+
+A stage has 909 ps: 30 ps of uncertainty, about 40 ps of OCV, up to 80 ps of
+skew on cross-die paths and 80 ps of flop overhead leave about 680 ps of logic
+and wire.

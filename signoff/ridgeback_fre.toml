@@ -1,0 +1,34 @@
+include = "signoff/ridgeback_fre.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/ridgeback_fre.v"
+odb = "build/final/ridgeback_fre.odb"
+gds = "build/final/ridgeback_fre.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ridgeback_fre.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ridgeback_fre.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched in the layout; scan_out is tied low in the RTL"
