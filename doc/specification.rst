@@ -16,6 +16,17 @@ egress. What is seen at the ports and registers is given in the interface
 document (Ridgeback-FRE interface). This document gives how the block is
 built.
 
+Model checking
+--------------
+
+The order, fault and replay rules were model-checked in Murphi while the first
+RTL of the order tracker, replay arbiter and fault reporter was written, and
+before it was integrated. The one rule that the models changed (the first free
+index, below) was already met by that RTL. The models,
+their sizes and what they leave out are described in Ridgeback-FRE Murphi
+models. Their findings are written into the sections below, and each
+counterexample is a directed bench run.
+
 Sizes
 -----
 
@@ -104,10 +115,16 @@ are eligible again.
 
 Banks are picked in order of preference: banks whose free count is at least
 64 come first, starting from a pointer that moves on by the number of picks,
-then the others in the same rotation. The free map of each bank is 256 bits;
-the first free index of every bank is found one cycle ahead and registered, so
-A1 uses it directly. An entry freed by the page check in cycle k can be picked
-again from cycle k+2.
+then the others in the same rotation (the order key is the pair of "free count
+below 64" and the bank's distance from the pointer). The free map of each bank
+is 256 bits, and each bank also holds one reserved free entry outside its map,
+so A1 uses a register and needs no search. When the reserve is picked, or the
+bank has none, it is reloaded at the same edge with the first free index of
+the map. The reserved entry has already left the map, so the search can never
+return an entry that is out, even when the bank is picked in consecutive
+cycles (the pipeline model found that a first-free index registered from the
+map before the cycle's picks gives one entry out twice). An entry freed by the
+page check in cycle k can be picked again from cycle k+2.
 
 Fault table
 -----------
@@ -119,18 +136,23 @@ matches any entry that holds its page; a store miss matches only one marked
 write. A miss that matches merges; the lowest matching index is used. A miss
 that does not match takes the lowest free index, the next one the next free
 index, and so on in port order; its entry is marked write for a store. An
-entry freed by a resume in cycle k is free for allocation from cycle k+1. An
-entry taken in A1 sets `record_pending`; records go out in index order, one
+entry freed by a resume in cycle k is free for allocation from cycle k+1. An entry taken in A1 sets `record_pending`; records go out in index order, one
 every two cycles at most, from a registered output stage loaded only when it
-is empty.
+is empty. A younger port's miss that matches an entry opened by an older port
+in the same cycle merges into it under the same load and store rule, and an
+entry opened by a store is marked write in that cycle.
 
-A resume is taken into a port register and acts in the next cycle (the resume
-cycle). If the index is valid and holds the page, the entry is freed in that
-cycle, and from that cycle on the index matches no A1 lookup and no page
-check. Every stream stopped on the index is released in the same cycle, and
-a stop on that index written in that cycle is written as released. The freed
-entry's `record_pending` is cleared; a record already in the output stage
-stays there until taken.
+A resume is taken into a port register in cycle k. Its match is worked out in
+cycle k, allowing for an entry that another resume frees in cycle k and for an
+entry opened in cycle k with the same page, and is registered, so the resume
+acts in cycle k+1 (the resume cycle). If the index is valid and holds the
+page, the entry is freed in that cycle, and from that cycle on the index
+matches no A1 lookup and no page check. Every stream stopped on the index is released in the same cycle, and
+a stop on that index written in that cycle is written as released. The freed entry's `record_pending` is cleared and the output stage is not
+loaded with its record at the next edge; a record already in the output stage
+stays there until taken. The message model shows that both the mask and the
+release are needed: with the release taken out, a stop decided before the
+resume and written after it leaves a stream stopped on a free index.
 
 Order tracker
 -------------
@@ -148,7 +170,9 @@ write `link[e] = new entry` into the link queue of e's bank. If e is in the
 in-flight grant table (described under Replay), the new entry is also written
 into e's `next` field. A beat into an empty stream sets `head`. If it is a
 miss, the stream starts stopped on the beat's table index; otherwise it is
-released.
+released. A miss that chains in cycle 4 behind an entry that passes its page
+check in that cycle finds the stream released, and is caught at its own page
+check instead.
 
 `parked[s]` is registered. It is loaded with the OR of
 
@@ -193,15 +217,18 @@ writes always fit in eight banks while the free banks hold entries.
 
 The pick is round-robin over streams that are released, have a valid head and
 are not busy. Grant slot 0 feeds replay port 0 and slot 1 replay port 1. A
-stream with `outstanding` not zero may only be picked for its `port`. Slot 1
-may not pick the stream or the bank of slot 0. The two slots take turns at
-priority from cycle to cycle. A grant sets `busy` and increments
+stream with `outstanding` not zero may only be picked for its `port`. The two slots take turns at priority from cycle to cycle, and the other slot
+may not pick the leader's stream or bank. Each slot has its own round-robin
+pointer, which moves to the stream after the one it picked. A port's credit is
+available when its counter is not zero, or when a registered accept or the
+squash register returns one in that cycle. A grant sets `busy` and increments
 `outstanding`.
 
 A grant reads the payload, header and link of the head entry. The link word
 and the header page come back to the walker register at the end of cycle 3.
-In cycle 4 the page check compares the page with every valid fault table
-entry not freed in this cycle. If one matches, the beat is squashed, the
+The walker register and the page check are in the fault reporter, beside the
+table. In cycle 4 the page check compares the page with every valid fault
+table entry not freed in this cycle. If one matches, the beat is squashed, the
 stream stops on the lowest matching index, `head` stays on the entry and
 `outstanding` is decremented. Otherwise the entry is freed and the head moves
 on: the stream is empty if the entry is the tail and no park chains behind it
@@ -211,8 +238,8 @@ both cases `busy` clears, and the stream can be picked again in cycle 5, so
 one stream alone replays one beat every six cycles. The squash bit is
 registered at edge 5 and reaches the egress in cycle 5.
 
-The in-flight grant table is the grant pipeline itself, stages 0 to 4, two
-slots a stage, each with stream, entry, `next_valid` and `next`. A link for an
+The grant pipeline of the arbiter is the in-flight grant table, stages 0 to 4,
+two slots a stage, each with stream, entry, `next_valid` and `next`. A link for an
 entry granted in cycle 0 that was queued by a park whose A1 was cycle 0 or
 earlier reaches the bank's queue at edge 2 at the latest, so it is in the link
 SRAM or in the queue when the read is launched in cycle 2, and the read takes
@@ -237,7 +264,12 @@ read data while the same word is written. The project's model of
 
 The park unit keeps 8 credits per bank for the link queues, takes one for
 each link write it sends and gets one back, a cycle late, for each write the
-bank sends to its SRAM.
+bank sends to its SRAM. The bypass compares the queue as it stands during
+cycle 2; a write pushed at the edge that ends cycle 2 is not seen, and need
+not be, because its park also wrote the `next` field. A link word that was
+never written reads as unknown and is never used, since the page check takes
+the tail, then a park in the same cycle, then `next`, and only then the link
+read.
 
 Egress and credits
 ------------------
