@@ -1,0 +1,442 @@
+module fre_park_unit (
+  input clk,
+  input reset,
+  input scan_en,
+
+  input [3:0] head_valid,
+  input [1279:0] head_beat,
+  output [3:0] head_take,
+  output ready_allow,
+  input [3:0] park_valid,
+  input [3:0] park_ready,
+
+  output [3:0] a1_eligible,
+  input [3:0] table_ok,
+  input [3:0] chain_tail,
+  input [15:0] chain_older,
+  input [43:0] tail_entry,
+  output [43:0] park_entry,
+
+  input [1:0] grant_valid,
+  input [5:0] grant_bank,
+  input [7:0] link_queue_pop,
+
+  input [1:0] check_valid,
+  input [1:0] check_squash,
+  input [21:0] check_entry,
+
+  output reg [3:0] park_write_valid,
+  output reg [11:0] park_write_bank,
+  output reg [31:0] park_write_index,
+  output [1279:0] park_write_beat,
+  output reg [3:0] link_write_valid,
+  output reg [11:0] link_write_bank,
+  output reg [31:0] link_write_index,
+  output reg [43:0] link_write_next,
+
+  output reg [3:0] park_transfer,
+  output reg stall_found,
+  output park_stall_live,
+  output reg [11:0] free_entries
+);
+
+  function automatic [3:0] encode16;
+    input [15:0] onehot;
+    integer i;
+    begin
+      encode16 = 4'd0;
+      for (i = 0; i < 16; i = i + 1) begin
+        if (onehot[i])
+          encode16 = encode16 | i[3:0];
+      end
+    end
+  endfunction
+
+  reg [2047:0] used_map;
+  reg [63:0] reserve_index;
+  reg [7:0] reserve_valid;
+  reg [71:0] free_count;
+  reg [2:0] bank_pointer;
+  reg [31:0] link_credit;
+  reg [3:0] held;
+
+  // eligible ports
+  wire any_held = |held;
+
+  assign a1_eligible = head_valid & (any_held ? held : 4'b1111);
+
+  assign park_stall_live = any_held;
+
+  // banks open for writing
+  reg [7:0] bank_open;
+  reg [7:0] bank_large;
+
+  always @* begin : bank_state
+    integer b;
+    integer g;
+    for (b = 0; b < 8; b = b + 1) begin
+      bank_open[b] = reserve_valid[b];
+      bank_large[b] = free_count[b*9 +: 9] >= 9'd64;
+      for (g = 0; g < 2; g = g + 1) begin
+        if (grant_valid[g] && grant_bank[g*3 +: 3] == b[2:0])
+          bank_open[b] = 1'b0;
+      end
+    end
+  end
+
+  // preference rank of every open bank
+  reg [3:0] bank_key [0:7];
+  reg [2:0] bank_rank [0:7];
+  reg [3:0] open_count;
+  reg [2:0] bank_offset;
+
+  always @* begin : bank_order
+    integer b;
+    integer c;
+    for (b = 0; b < 8; b = b + 1) begin
+      bank_offset = b[2:0] - bank_pointer;
+      bank_key[b] = {~bank_large[b], bank_offset};
+    end
+    open_count = 4'd0;
+    for (b = 0; b < 8; b = b + 1) begin
+      open_count = open_count + {3'd0, bank_open[b]};
+    end
+    for (b = 0; b < 8; b = b + 1) begin
+      bank_rank[b] = 3'd0;
+      for (c = 0; c < 8; c = c + 1) begin
+        if (c != b && bank_open[c] && bank_key[c] < bank_key[b])
+          bank_rank[b] = bank_rank[b] + 3'd1;
+      end
+    end
+  end
+
+  // entries of the first four picks
+  reg [7:0] pick_bank [0:3];
+  reg [10:0] pick_entry [0:3];
+
+  always @* begin : pick_order
+    integer b;
+    integer r;
+    for (r = 0; r < 4; r = r + 1) begin
+      pick_entry[r] = 11'd0;
+      for (b = 0; b < 8; b = b + 1) begin
+        pick_bank[r][b] = bank_open[b] && bank_rank[b] == r[2:0];
+        if (pick_bank[r][b])
+          pick_entry[r] = pick_entry[r] | {b[2:0], reserve_index[b*8 +: 8]};
+      end
+    end
+  end
+
+  // rank of each port among eligible ports
+  reg [1:0] port_rank [0:3];
+  reg [10:0] port_entry [0:3];
+  reg [7:0] port_bank_select [0:3];
+  reg [3:0] bank_ok;
+
+  always @* begin : port_order
+    integer p;
+    integer q;
+    for (p = 0; p < 4; p = p + 1) begin
+      port_rank[p] = 2'd0;
+      for (q = 0; q < p; q = q + 1) begin
+        port_rank[p] = port_rank[p] + {1'b0, a1_eligible[q]};
+      end
+      port_entry[p] = pick_entry[port_rank[p]];
+      port_bank_select[p] = pick_bank[port_rank[p]];
+      bank_ok[p] = open_count > {2'd0, port_rank[p]};
+    end
+  end
+
+  genvar gp;
+  generate
+    for (gp = 0; gp < 4; gp = gp + 1) begin : g_entry
+      assign park_entry[gp*11 +: 11] = port_entry[gp];
+    end
+  endgenerate
+
+  // link target of each port
+  reg [3:0] link_needed;
+  reg [2:0] link_bank [0:3];
+  reg [7:0] link_index [0:3];
+
+  always @* begin : link_target
+    integer p;
+    integer q;
+    for (p = 0; p < 4; p = p + 1) begin
+      link_needed[p] = chain_tail[p];
+      link_bank[p] = tail_entry[p*11+8 +: 3];
+      link_index[p] = tail_entry[p*11 +: 8];
+      for (q = 0; q < p; q = q + 1) begin
+        if (chain_older[p*4+q]) begin
+          link_needed[p] = 1'b1;
+          link_bank[p] = port_entry[q][10:8];
+          link_index[p] = port_entry[q][7:0];
+        end
+      end
+    end
+  end
+
+  // link credit check
+  reg [3:0] credit_at_least [0:7];
+  reg [2:0] link_load [0:3];
+  reg [1:0] link_depth [0:3];
+  reg [3:0] link_ok;
+
+  always @* begin : link_check
+    integer p;
+    integer q;
+    integer b;
+    integer c;
+    for (b = 0; b < 8; b = b + 1) begin
+      for (c = 0; c < 4; c = c + 1) begin
+        credit_at_least[b][c] = link_credit[b*4 +: 4] > c[3:0];
+      end
+    end
+    for (p = 0; p < 4; p = p + 1) begin
+      link_load[p] = 3'd0;
+      for (q = 0; q <= p; q = q + 1) begin
+        if (link_needed[q] && link_bank[q] == link_bank[p])
+          link_load[p] = link_load[p] + 3'd1;
+      end
+      link_depth[p] = link_load[p][1:0] - 2'd1;
+      link_ok[p] = !link_needed[p] || credit_at_least[link_bank[p]][link_depth[p]];
+    end
+  end
+
+  // park decision
+  reg [3:0] take;
+  reg [3:0] pass;
+
+  always @* begin : decision
+    integer p;
+    for (p = 0; p < 4; p = p + 1) begin
+      pass[p] = !a1_eligible[p] || (table_ok[p] && bank_ok[p] && link_ok[p]);
+    end
+    take[0] = a1_eligible[0] && pass[0];
+    take[1] = a1_eligible[1] && pass[0] && pass[1];
+    take[2] = a1_eligible[2] && pass[0] && pass[1] && pass[2];
+    take[3] = a1_eligible[3] && pass[0] && pass[1] && pass[2] && pass[3];
+  end
+
+  wire [3:0] hold_next = a1_eligible & ~take;
+  wire stall = |hold_next;
+
+  assign head_take = take;
+  assign ready_allow = !stall;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      held <= 4'd0;
+      stall_found <= 1'b0;
+      park_transfer <= 4'd0;
+    end else begin
+      held <= hold_next;
+      stall_found <= stall;
+      park_transfer <= park_valid & park_ready;
+    end
+  end
+
+  // a1 register
+  always @(posedge clk) begin
+    if (reset) begin
+      park_write_valid <= 4'd0;
+      link_write_valid <= 4'd0;
+    end else begin
+      park_write_valid <= take;
+      link_write_valid <= take & link_needed;
+    end
+  end
+
+  always @(posedge clk) begin : a1_fields
+    integer p;
+    for (p = 0; p < 4; p = p + 1) begin
+      park_write_bank[p*3 +: 3] <= port_entry[p][10:8];
+      park_write_index[p*8 +: 8] <= port_entry[p][7:0];
+      link_write_bank[p*3 +: 3] <= link_bank[p];
+      link_write_index[p*8 +: 8] <= link_index[p];
+      link_write_next[p*11 +: 11] <= port_entry[p];
+    end
+  end
+
+  // the beat is copied whenever the port is eligible, so the gate enable comes from registers only
+  generate
+    for (gp = 0; gp < 4; gp = gp + 1) begin : g_beat
+      wire beat_clk;
+
+      fre_clock_gate u_beat_gate (
+        .clk(clk),
+        .enable(a1_eligible[gp]),
+        .test_enable(scan_en),
+        .gated_clk(beat_clk)
+      );
+
+      reg [319:0] beat;
+
+      always @(posedge beat_clk) begin
+        beat <= head_beat[gp*320 +: 320];
+      end
+
+      assign park_write_beat[gp*320 +: 320] = beat;
+    end
+  endgenerate
+
+  // link credits
+  reg [3:0] link_sent [0:7];
+
+  always @* begin : link_sends
+    integer p;
+    integer b;
+    for (b = 0; b < 8; b = b + 1) begin
+      link_sent[b] = 4'd0;
+      for (p = 0; p < 4; p = p + 1) begin
+        if (take[p] && link_needed[p] && link_bank[p] == b[2:0])
+          link_sent[b] = link_sent[b] + 4'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin : link_credits
+    integer b;
+    for (b = 0; b < 8; b = b + 1) begin
+      if (reset) begin
+        link_credit[b*4 +: 4] <= 4'd8;
+      end else begin
+        link_credit[b*4 +: 4] <= link_credit[b*4 +: 4] + {3'd0, link_queue_pop[b]} - link_sent[b];
+      end
+    end
+  end
+
+  // bank pointer moves on by the number of picks
+  reg [2:0] pick_total;
+
+  always @* begin : pick_count
+    integer p;
+    pick_total = 3'd0;
+    for (p = 0; p < 4; p = p + 1) begin
+      pick_total = pick_total + {2'd0, take[p]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      bank_pointer <= 3'd0;
+    else
+      bank_pointer <= bank_pointer + pick_total;
+  end
+
+  // picks and frees per bank
+  reg [7:0] bank_picked;
+  reg [7:0] bank_freed;
+  reg [7:0] freed_index [0:7];
+
+  always @* begin : bank_events
+    integer p;
+    integer b;
+    integer g;
+    for (b = 0; b < 8; b = b + 1) begin
+      bank_picked[b] = 1'b0;
+      for (p = 0; p < 4; p = p + 1) begin
+        if (take[p] && port_bank_select[p][b])
+          bank_picked[b] = 1'b1;
+      end
+      bank_freed[b] = 1'b0;
+      freed_index[b] = 8'd0;
+      for (g = 0; g < 2; g = g + 1) begin
+        if (check_valid[g] && !check_squash[g] && check_entry[g*11+8 +: 3] == b[2:0]) begin
+          bank_freed[b] = 1'b1;
+          freed_index[b] = check_entry[g*11 +: 8];
+        end
+      end
+    end
+  end
+
+  // free maps and reserved entries
+  genvar gb;
+  generate
+    for (gb = 0; gb < 8; gb = gb + 1) begin : g_bank
+      wire [255:0] used = used_map[gb*256 +: 256];
+      wire [15:0] group_any;
+      reg [15:0] group_bits;
+
+      // first free entry, by group of 16 and then within the group
+      genvar gg;
+      for (gg = 0; gg < 16; gg = gg + 1) begin : g_group
+        assign group_any[gg] = ~&used[gg*16 +: 16];
+      end
+
+      wire [15:0] group_first = group_any & (~group_any + 16'd1);
+
+      always @* begin : find_bits
+        integer i;
+        group_bits = 16'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+          if (group_first[i])
+            group_bits = group_bits | ~used[i*16 +: 16];
+        end
+      end
+
+      wire [15:0] bit_first = group_bits & (~group_bits + 16'd1);
+      wire first_found = |group_any;
+      wire [7:0] first_index = {encode16(group_first), encode16(bit_first)};
+
+      // the reserved entry leaves the map when it is loaded, so one search a cycle is enough
+      wire reload = bank_picked[gb] || !reserve_valid[gb];
+
+      // a reset frees every entry through the set strobes
+      wire [15:0] take_row = group_first & {16{reload && !reset}};
+      wire [15:0] free_row = ({15'd0, bank_freed[gb]} << freed_index[gb][7:4]) | {16{reset}};
+      wire [15:0] free_column = (16'd1 << freed_index[gb][3:0]) | {16{reset}};
+
+      genvar gi;
+      for (gi = 0; gi < 256; gi = gi + 1) begin : g_entry
+        always @(posedge clk) begin
+          used_map[gb*256 + gi] <= (used[gi] && !(free_row[gi/16] && free_column[gi%16])) || (take_row[gi/16] && bit_first[gi%16]);
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          reserve_valid[gb] <= 1'b0;
+          reserve_index[gb*8 +: 8] <= 8'd0;
+          free_count[gb*9 +: 9] <= 9'd256;
+        end else begin
+          if (reload) begin
+            reserve_valid[gb] <= first_found;
+            reserve_index[gb*8 +: 8] <= first_index;
+          end
+          free_count[gb*9 +: 9] <= free_count[gb*9 +: 9] + {8'd0, bank_freed[gb]} - {8'd0, bank_picked[gb]};
+        end
+      end
+    end
+  endgenerate
+
+  // free entries of the block
+  reg [2:0] free_total;
+
+  always @* begin : free_sum
+    integer b;
+    free_total = 3'd0;
+    for (b = 0; b < 8; b = b + 1) begin
+      free_total = free_total + {2'd0, bank_freed[b]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      free_entries <= 12'd2048;
+    else
+      free_entries <= free_entries + {9'd0, free_total} - {9'd0, pick_total};
+  end
+
+  // invariants
+  always @(posedge clk) begin : checks
+    integer b;
+    if (!reset) begin
+      for (b = 0; b < 8; b = b + 1) begin
+        assert (link_credit[b*4 +: 4] <= 4'd8);
+        assert (!(bank_picked[b] && !bank_open[b]));
+      end
+    end
+  end
+
+endmodule

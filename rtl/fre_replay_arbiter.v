@@ -1,0 +1,272 @@
+module fre_replay_arbiter #(
+  parameter STREAMS = 64
+) (
+  input clk,
+  input reset,
+
+  input [STREAMS-1:0] stream_ready,
+  input [2*STREAMS-1:0] stream_port_ok,
+  input [11*STREAMS-1:0] stream_head,
+  output [1:0] pick_valid,
+  output [13:0] pick_stream,
+
+  output reg [1:0] grant_valid,
+  output reg [5:0] grant_bank,
+  output reg [15:0] grant_index,
+
+  output [5:0] walk_bank,
+  output [1:0] check_valid,
+  output [13:0] check_stream,
+  output [21:0] check_entry,
+  output [1:0] check_next_valid,
+  output [21:0] check_next,
+
+  input [3:0] park_take,
+  input [3:0] chain_tail,
+  input [43:0] tail_entry,
+  input [43:0] park_entry,
+
+  input [1:0] squash,
+  input [1:0] accept_valid
+);
+
+  localparam integer LAST = STREAMS - 1;
+  localparam [6:0] LAST_STREAM = LAST[6:0];
+
+  function automatic [STREAMS-1:0] round_robin;
+    input [STREAMS-1:0] request;
+    input [6:0] pointer;
+    reg [2*STREAMS-1:0] doubled;
+    reg [2*STREAMS-1:0] seen;
+    integer s;
+    integer d;
+    begin
+      for (s = 0; s < STREAMS; s = s + 1) begin
+        doubled[s] = request[s] && s[6:0] >= pointer;
+        doubled[STREAMS + s] = request[s];
+      end
+      seen = doubled;
+      for (d = 1; d < 2 * STREAMS; d = d * 2) begin
+        seen = seen | (seen << d);
+      end
+      doubled = doubled & ~(seen << 1);
+      round_robin = doubled[STREAMS-1:0] | doubled[2*STREAMS-1:STREAMS];
+    end
+  endfunction
+
+  function automatic [6:0] encode_stream;
+    input [STREAMS-1:0] onehot;
+    integer s;
+    begin
+      encode_stream = 7'd0;
+      for (s = 0; s < STREAMS; s = s + 1) begin
+        if (onehot[s])
+          encode_stream = encode_stream | s[6:0];
+      end
+    end
+  endfunction
+
+  function automatic [10:0] select_head;
+    input [STREAMS-1:0] onehot;
+    input [11*STREAMS-1:0] heads;
+    integer s;
+    begin
+      select_head = 11'd0;
+      for (s = 0; s < STREAMS; s = s + 1) begin
+        if (onehot[s])
+          select_head = select_head | heads[s*11 +: 11];
+      end
+    end
+  endfunction
+
+  reg [6:0] pointer [0:1];
+  reg lead_slot;
+  reg [3:0] credit [0:1];
+  reg [1:0] accept_west;
+
+  // requests per slot
+  wire [1:0] credit_ok;
+  wire [STREAMS-1:0] request [0:1];
+
+  assign credit_ok[0] = credit[0] != 4'd0 || accept_west[0] || squash[0];
+  assign credit_ok[1] = credit[1] != 4'd0 || accept_west[1] || squash[1];
+  assign request[0] = stream_ready & stream_port_ok[STREAMS-1:0] & {STREAMS{credit_ok[0]}};
+  assign request[1] = stream_ready & stream_port_ok[2*STREAMS-1:STREAMS] & {STREAMS{credit_ok[1]}};
+
+  // banks of the stream heads
+  reg [STREAMS-1:0] in_bank [0:7];
+
+  always @* begin : head_banks
+    integer b;
+    integer s;
+    for (b = 0; b < 8; b = b + 1) begin
+      for (s = 0; s < STREAMS; s = s + 1) begin
+        in_bank[b][s] = stream_head[s*11+8 +: 3] == b[2:0];
+      end
+    end
+  end
+
+  // the leading slot picks first and the other slot avoids its bank
+  wire follow_slot = !lead_slot;
+  wire [STREAMS-1:0] lead_pick = round_robin(request[lead_slot], pointer[lead_slot]);
+  reg [7:0] lead_bank;
+  reg [STREAMS-1:0] lead_conflict;
+
+  always @* begin : conflict
+    integer b;
+    for (b = 0; b < 8; b = b + 1) begin
+      lead_bank[b] = (lead_pick & in_bank[b]) != {STREAMS{1'b0}};
+    end
+    lead_conflict = {STREAMS{1'b0}};
+    for (b = 0; b < 8; b = b + 1) begin
+      if (lead_bank[b])
+        lead_conflict = lead_conflict | in_bank[b];
+    end
+  end
+
+  wire [STREAMS-1:0] follow_pick = round_robin(request[follow_slot] & ~lead_conflict, pointer[follow_slot]);
+  wire [STREAMS-1:0] slot_pick [0:1];
+
+  assign slot_pick[0] = lead_slot ? follow_pick : lead_pick;
+  assign slot_pick[1] = lead_slot ? lead_pick : follow_pick;
+
+  wire [10:0] pick_head [0:1];
+
+  genvar gg;
+  generate
+    for (gg = 0; gg < 2; gg = gg + 1) begin : g_pick
+      assign pick_valid[gg] = slot_pick[gg] != {STREAMS{1'b0}};
+      assign pick_stream[gg*7 +: 7] = encode_stream(slot_pick[gg]);
+      assign pick_head[gg] = select_head(slot_pick[gg], stream_head);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset)
+      lead_slot <= 1'b0;
+    else
+      lead_slot <= !lead_slot;
+  end
+
+  always @(posedge clk) begin : pointers
+    integer g;
+    for (g = 0; g < 2; g = g + 1) begin
+      if (reset)
+        pointer[g] <= 7'd0;
+      else if (pick_valid[g])
+        pointer[g] <= pick_stream[g*7 +: 7] == LAST_STREAM ? 7'd0 : pick_stream[g*7 +: 7] + 7'd1;
+    end
+  end
+
+  // credits
+  always @(posedge clk) begin : credits
+    integer g;
+    if (reset)
+      accept_west <= 2'd0;
+    else
+      accept_west <= accept_valid;
+    for (g = 0; g < 2; g = g + 1) begin
+      if (reset)
+        credit[g] <= 4'd10;
+      else
+        credit[g] <= credit[g] - {3'd0, pick_valid[g]} + {3'd0, accept_west[g]} + {3'd0, squash[g]};
+    end
+  end
+
+  // grant pipeline, stages 0 to 4
+  reg [1:0] stage_valid [0:4];
+  reg [13:0] stage_stream [0:4];
+  reg [21:0] stage_entry [0:4];
+  reg [1:0] stage_next_valid [0:4];
+  reg [21:0] stage_next [0:4];
+
+  always @(posedge clk) begin
+    if (reset)
+      grant_valid <= 2'd0;
+    else
+      grant_valid <= pick_valid;
+    grant_bank <= {pick_head[1][10:8], pick_head[0][10:8]};
+    grant_index <= {pick_head[1][7:0], pick_head[0][7:0]};
+  end
+
+  // a park that chains behind a granted entry leaves its entry in the next field
+  reg [1:0] append [0:3];
+  reg [10:0] append_entry [0:3][0:1];
+
+  always @* begin : appends
+    integer k;
+    integer g;
+    integer p;
+    for (k = 0; k < 4; k = k + 1) begin
+      for (g = 0; g < 2; g = g + 1) begin
+        append[k][g] = 1'b0;
+        append_entry[k][g] = 11'd0;
+        for (p = 0; p < 4; p = p + 1) begin
+          if (stage_valid[k][g] && park_take[p] && chain_tail[p] && tail_entry[p*11 +: 11] == stage_entry[k][g*11 +: 11]) begin
+            append[k][g] = 1'b1;
+            append_entry[k][g] = park_entry[p*11 +: 11];
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin : stages
+    integer k;
+    integer g;
+    if (reset) begin
+      for (k = 0; k < 5; k = k + 1) begin
+        stage_valid[k] <= 2'd0;
+      end
+    end else begin
+      stage_valid[0] <= pick_valid;
+      for (k = 1; k < 5; k = k + 1) begin
+        stage_valid[k] <= stage_valid[k-1];
+      end
+    end
+    stage_stream[0] <= pick_stream;
+    stage_entry[0] <= {pick_head[1], pick_head[0]};
+    stage_next_valid[0] <= 2'd0;
+    stage_next[0] <= 22'd0;
+    for (k = 1; k < 5; k = k + 1) begin
+      stage_stream[k] <= stage_stream[k-1];
+      stage_entry[k] <= stage_entry[k-1];
+      for (g = 0; g < 2; g = g + 1) begin
+        stage_next_valid[k][g] <= stage_next_valid[k-1][g] || append[k-1][g];
+        stage_next[k][g*11 +: 11] <= append[k-1][g] ? append_entry[k-1][g] : stage_next[k-1][g*11 +: 11];
+      end
+    end
+  end
+
+  assign walk_bank = {stage_entry[3][21:19], stage_entry[3][10:8]};
+  assign check_valid = stage_valid[4];
+  assign check_stream = stage_stream[4];
+  assign check_entry = stage_entry[4];
+  assign check_next_valid = stage_next_valid[4];
+  assign check_next = stage_next[4];
+
+  // invariants
+  always @(posedge clk) begin : invariants
+    integer g;
+    integer j;
+    integer k;
+    integer m;
+    if (!reset) begin
+      assert (!(grant_valid == 2'b11 && grant_bank[2:0] == grant_bank[5:3]));
+      assert (!(pick_valid == 2'b11 && pick_stream[6:0] == pick_stream[13:7]));
+      for (g = 0; g < 2; g = g + 1) begin
+        assert (credit[g] <= 4'd10);
+        assert (!(pick_valid[g] && !credit_ok[g]));
+      end
+      for (j = 0; j < 10; j = j + 1) begin
+        for (m = j + 1; m < 10; m = m + 1) begin
+          assert (!(stage_valid[j/2][j%2] && stage_valid[m/2][m%2] && stage_stream[j/2][(j%2)*7 +: 7] == stage_stream[m/2][(m%2)*7 +: 7]));
+        end
+      end
+      for (k = 0; k < 5; k = k + 1) begin
+        assert (!(stage_valid[k] == 2'b11 && stage_entry[k][10:8] == stage_entry[k][21:19]));
+      end
+    end
+  end
+
+endmodule
