@@ -97,9 +97,11 @@ Bits         Field         Meaning
 ===========  ============  ====================================================
 35:0         page          faulted page, va bits 47:12
 39:36        index         fault table index to quote in the resume
-46:40        stream        stream of the beat that opened the entry
+46:40        stream        stream field of the beat that opened the entry,
+                           as received
 47           write         the entry stands for a store; 0 for loads only
-51:48        endpoint      `CONTROL.endpoint`
+51:48        endpoint      `CONTROL.endpoint` when the record enters
+                           the output register
 59:52        sequence      record count modulo 256, from 0 after a core reset
 127:60       reserved      zero
 ===========  ============  ====================================================
@@ -143,8 +145,9 @@ a free entry, or while the order link queue of the bank that holds its
 stream's last entry is full. The beat that cannot park and every younger beat
 wait, and `ready` falls on all four ports on the next cycle. Because `ready`
 is registered, each port can take one more beat in the cycle in which the
-stall is found, and this beat waits too. Older beats of that cycle park. No
-beat is ever lost or reordered by a stall. The ports take beats again once the
+stall is found, and this beat waits too. Older beats of that cycle park. No beat is ever lost or reordered by a stall. The four readies fall together,
+and each rises again once no beat is held and its own skid register is
+empty. The ports take beats again once the
 waiting beats have parked.
 
 The park rate is four beats a cycle while no stall occurs. If every stream's
@@ -191,6 +194,13 @@ seven cycles for every bank when the port is free.
 
 Requests that meet
 ------------------
+
+A beat taken at a park port at the edge that ends cycle t is looked up and
+parked in cycle t+1. A resume taken at the edge that ends cycle t acts in
+cycle t+2: from that cycle its index matches no lookup of a park and no page
+check, and the entry can be opened again from cycle t+3. "In one cycle" below
+means those cycles.
+
 
 =============================================  ================================
 Case                                           Outcome
@@ -296,10 +306,14 @@ AXI4-Lite protocol state, so a response pending at the slave is returned.
 After `rst_n` rises, the readies rise once the synchronizer and the three-cycle
 delay have released.
 
-AXI4-Lite reset alone. The AXI4-Lite readies are low while it is requested and
-applied. It drops any access in flight: a write whose address and data have
+AXI4-Lite reset alone. Once the synchronizer gives the request, the AXI4-Lite
+readies fall at the next `axil_clk` edge, and the slave's logic is reset one
+`axil_clk` cycle after that, so no access is taken while it is in reset. An
+access taken at the edge at which the readies fall is dropped with the rest.
+The reset drops any access in flight: a write whose address and data have
 both been taken still reaches the core registers, but no response is returned
-for it, and a read in flight returns nothing. Configuration, status and
+for it, and a read in flight returns nothing. A response already on offer is
+withdrawn when the reset is applied. Configuration, status and
 counters, and all traffic on the other ports, are not affected.
 
 Both resets together act as each of them.

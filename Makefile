@@ -1,0 +1,116 @@
+TOP := ridgeback_fre
+STREAMS ?=
+VT_FLAVORS ?= RVT LVT
+
+BUILD := build
+RTL := $(wildcard rtl/*.v)
+FUNC_SDC := constraints/$(TOP).func.sdc
+SHIFT_SDC := constraints/$(TOP).shift.sdc
+
+OPENROAD := openroad -no_init -exit -threads 4
+export TMPDIR := /tmp
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn place timing_place lint test model clean FORCE
+
+# A stage reruns only when the content of its inputs changes. Each stage's stamp lists the hashes of its inputs
+# and is rewritten only when that list changes, so a fresh checkout with new dates rebuilds nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(filter-out FORCE,$^); echo "$(1)" | sha1sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(BUILD)/synth/inputs.sha1: flow/synth.tcl design.json $(RTL) FORCE
+	$(call stamp,STREAMS=$(STREAMS) VT_FLAVORS=$(VT_FLAVORS))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha1
+	REPORT_DIR=$(@D) OUTPUT_NETLIST=$@ STREAMS=$(STREAMS) VT_FLAVORS="$(VT_FLAVORS)" \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+
+# floorplan
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+
+floorplan: $(FLOORPLAN_DB)
+
+$(BUILD)/floorplan/inputs.sha1: flow/floorplan.tcl flow/platform.tcl $(SYNTH_NETLIST) $(FUNC_SDC) FORCE
+	$(call stamp,VT_FLAVORS=$(VT_FLAVORS))
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha1
+	NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) OUTPUT_DB=$@ REPORT_DIR=$(@D) VT_FLAVORS="$(VT_FLAVORS)" \
+	  $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
+
+# power grid
+PDN_DB := $(BUILD)/pdn/$(TOP).odb
+
+pdn: $(PDN_DB)
+
+$(BUILD)/pdn/inputs.sha1: flow/pdn.tcl flow/platform.tcl $(FLOORPLAN_DB) FORCE
+	$(call stamp,VT_FLAVORS=$(VT_FLAVORS))
+
+$(PDN_DB): $(BUILD)/pdn/inputs.sha1
+	INPUT_DB=$(FLOORPLAN_DB) OUTPUT_DB=$@ REPORT_DIR=$(@D) VT_FLAVORS="$(VT_FLAVORS)" \
+	  $(OPENROAD) -log $(@D)/pdn.log flow/pdn.tcl
+
+# scan swap, placement and stitching
+REPAIR_SETUP ?= 0
+SCAN_DB := $(BUILD)/place/$(TOP).scan.odb
+PLACE_DB := $(BUILD)/place/$(TOP).odb
+
+place: $(PLACE_DB)
+
+$(BUILD)/place/inputs.sha1: flow/scan.tcl flow/place.tcl flow/platform.tcl $(PDN_DB) $(FUNC_SDC) FORCE
+	$(call stamp,VT_FLAVORS=$(VT_FLAVORS) REPAIR_SETUP=$(REPAIR_SETUP))
+
+$(PLACE_DB): $(BUILD)/place/inputs.sha1
+	INPUT_DB=$(PDN_DB) OUTPUT_DB=$(SCAN_DB) REPORT_DIR=$(@D) VT_FLAVORS="$(VT_FLAVORS)" \
+	  $(OPENROAD) -log $(@D)/scan.log flow/scan.tcl
+	INPUT_DB=$(SCAN_DB) OUTPUT_DB=$@ SDC=$(FUNC_SDC) REPORT_DIR=$(@D) VT_FLAVORS="$(VT_FLAVORS)" \
+	  REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) -log $(@D)/place.log flow/place.tcl
+
+# placed timing, one session for each mode and corner
+TIMING_RUNS := func_SS func_FF shift_SS shift_FF
+TIMING_SUMMARY := $(BUILD)/place/timing_summary.txt
+
+timing_place: $(TIMING_SUMMARY)
+
+$(BUILD)/place/timing/inputs.sha1: flow/report_timing.tcl flow/platform.tcl $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,VT_FLAVORS=$(VT_FLAVORS))
+
+$(BUILD)/place/timing/%.summary: $(BUILD)/place/timing/inputs.sha1
+	INPUT_DB=$(PLACE_DB) MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) \
+	  SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc REPORT_DIR=$(@D) VT_FLAVORS="$(VT_FLAVORS)" \
+	  $(OPENROAD) -log $(@D)/$*.log flow/report_timing.tcl
+
+$(TIMING_SUMMARY): $(TIMING_RUNS:%=$(BUILD)/place/timing/%.summary)
+	cat $^ > $@
+	cat $@
+
+# lint, with the clock gate and the macros as black boxes taken from their Liberty
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LINT_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+
+lint: $(BUILD)/lint/cells.v
+	verilator --lint-only -Wall --top-module $(TOP) $(if $(STREAMS),-GSTREAMS=$(STREAMS)) $(BUILD)/lint/cells.vlt \
+	  $(BUILD)/lint/cells.v $(RTL)
+
+$(BUILD)/lint/cells.v: $(LINT_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$^,read_liberty -lib $(lib);) write_verilog -blackboxes $@"
+	printf '%s\n' '`verilator_config' 'lint_off -file "*/cells.v"' > $(@D)/cells.vlt
+
+# bench and model
+test:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+model:
+	$(MAKE) -C model model
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/lint

@@ -1,0 +1,379 @@
+read_db $::env(INPUT_DB)
+source flow/platform.tcl
+read_sdc $::env(SDC)
+
+# the scan enable is buffered here like any other signal, so its case analysis from the functional constraints is
+# lifted for this step; held at 0, its 25,000 loads would stay on one unbuffered net
+unset_case_analysis [get_ports scan_en]
+
+set output_db $::env(OUTPUT_DB)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir [file dirname $output_db]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL* TIE* TAPCELL* FILLER* DECAP*}
+
+# port buffers
+buffer_ports
+
+# launch registers
+# each station's falling-edge registers are held in its own bank channel, within half a cycle of the macro pins
+set payload_boxes [dict create]
+set stack_boxes [dict create]
+set launch_registers [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {u_station_([0-7])[./]} [$inst getName] -> bank]} continue
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_256x256"} {
+    dict set payload_boxes $bank [$inst getBBox]
+    set halo [[$inst getHalo] xMin]
+  } elseif {$master eq "fakeregfile_128x64"} {
+    dict set stack_boxes $bank [$inst getBBox]
+  } elseif {[string match SDFL* $master]} {
+    dict lappend launch_registers $bank $inst
+  }
+}
+dict for {bank registers} $launch_registers {
+  set payload [dict get $payload_boxes $bank]
+  set stack [dict get $stack_boxes $bank]
+  set region [odb::dbRegion_create $block "bank_${bank}_channel"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[$payload xMax] + $halo}] [$payload yMin] [expr {[$stack xMin] - $halo}] \
+    [$payload yMax]
+  foreach register $registers {
+    $region addInst $register
+  }
+}
+
+# global placement
+# the bins are filled a little above the uniform density, which leaves room for repair and the tree
+set uniform_density [gpl::get_global_placement_uniform_density]
+set place_density [expr {$uniform_density + 0.2 * (1.0 - $uniform_density)}]
+global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains
+# flops are ordered along a serpentine of vertical strips, west to east, and cut into 16 chains of equal length;
+# the falling-edge flops follow the rising ones of each chain, cut the same way, so every chain ends on them
+set chain_count 16
+set core [$block getCoreArea]
+
+proc serpentine {flops strip_width} {
+  global core
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set strip [expr {($x - [$core xMin]) / $strip_width}]
+    set along [expr {$strip % 2 ? [$core yMax] - $y : $y - [$core yMin]}]
+    lappend keyed [list $strip $along $flop]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc cut {flops parts} {
+  set pieces {}
+  set count [llength $flops]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    lappend pieces [lrange $flops $first $last]
+  }
+  return $pieces
+}
+
+set rising {}
+set falling {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend rising $inst
+  } elseif {[string match SDFL* $master]} {
+    lappend falling $inst
+  }
+}
+set rising_strip [expr {[$core dx] / (2 * $chain_count)}]
+set falling_strip [expr {2 * [$block getDbUnitsPerMicron]}]
+set rising_parts [cut [serpentine $rising $rising_strip] $chain_count]
+set falling_parts [cut [serpentine $falling $falling_strip] $chain_count]
+set chains {}
+foreach rising_part $rising_parts falling_part $falling_parts {
+  lappend chains [concat $rising_part $falling_part]
+}
+
+# bus bits read from a netlist of split ports carry escaped brackets
+proc find_port {name} {
+  global block
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set bterm [$block findBTerm $candidate]
+    if {$bterm ne "NULL"} {
+      return $bterm
+    }
+  }
+  utl::error FLW 24 "no port $name"
+}
+
+# synchronizers
+# each reset synchronizer is found from its port, and its second stage is moved right behind its first, so that
+# the first stage drives no other flop and ends no chain
+proc flops_behind {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend flops {*}[flops_behind [$output getNet]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set synchronizers {}
+foreach port {rst_n rst_axil_n} {
+  set first_stage [flops_behind [[find_port $port] getNet]]
+  if {[llength $first_stage] != 1} {
+    utl::error FLW 20 "$port reaches [llength $first_stage] flops, not one synchronizer"
+  }
+  set second_stage [flops_behind [[$first_stage findITerm QN] getNet]]
+  if {[llength $second_stage] != 1} {
+    utl::error FLW 21 "the first stage behind $port drives [llength $second_stage] flops"
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set flops [lindex $chains $chain]
+    set position [lsearch -exact $flops $second_stage]
+    if {$position >= 0} {
+      lset chains $chain [lreplace $flops $position $position]
+    }
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set flops [lindex $chains $chain]
+    set position [lsearch -exact $flops $first_stage]
+    if {$position >= 0} {
+      lset chains $chain [linsert $flops [expr {$position + 1}] $second_stage]
+    }
+  }
+  lappend synchronizers $port [$first_stage getName] [$second_stage getName]
+}
+
+# stitching
+# scan_out is tied low in the netlist: the tie and its buffers are removed, and each scan_out gets a buffer
+# behind the last flop of its chain
+proc remove_if_dead {net} {
+  global block
+  if {[llength [$net getBTerms]] > 0} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} return
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      utl::error FLW 22 "[$inst getName] drives a scan output"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    if {[$input getSigType] ni {POWER GROUND}} {
+      remove_if_dead $input
+    }
+  }
+}
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set chain_report [open $report_dir/scan_chains.txt w]
+puts $chain_report [format "%-6s %7s %7s %7s  %-s" chain length rising falling "last flop"]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
+
+  set scan_in [find_port "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $net
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+
+  set scan_out [find_port "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  if {$old_net ne "NULL"} {
+    remove_if_dead $old_net
+  }
+  set leftover [$block findNet [$scan_out getName]]
+  if {$leftover ne "NULL"} {
+    $leftover rename "[$scan_out getName]_constant"
+  }
+  set out_net [odb::dbNet_create $block [$scan_out getName]]
+  $scan_out connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  lassign [[lindex $flops end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  set falling_count 0
+  foreach flop $flops {
+    if {[string match SDFL* [[$flop getMaster] getName]]} {
+      incr falling_count
+    }
+  }
+  puts $chain_report [format "%-6d %7d %7d %7d  %s" $chain [llength $flops] \
+    [expr {[llength $flops] - $falling_count}] $falling_count [[lindex $flops end] getName]]
+}
+foreach {port first_stage second_stage} $synchronizers {
+  puts $chain_report "synchronizer on $port: $first_stage then $second_stage"
+}
+close $chain_report
+global_connect
+
+# repair
+estimate_parasitics -placement
+repair_design
+if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {
+  repair_timing -setup -skip_last_gasp
+}
+
+# legal placement
+# a cell that global placement leaves over a macro can be 40 um from the nearest row, beyond the default search
+detailed_placement -max_displacement {100 100}
+optimize_mirroring
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 23 "$violations placement violations"
+}
+global_connect
+estimate_parasitics -placement
+
+set place_minutes [expr {([clock seconds] - $start_time) / 60.0}]
+write_db $output_db
+
+# reports
+set summary [open $report_dir/placement.txt w]
+puts $summary [format "runtime %.1f minutes" $place_minutes]
+puts $summary [format "placement density %.3f" $place_density]
+dict for {bank registers} $launch_registers {
+  set channel [lindex [[$block findRegion "bank_${bank}_channel"] getBoundaries] 0]
+  set inside 0
+  foreach register $registers {
+    set box [$register getBBox]
+    if {[$box xMin] >= [$channel xMin] && [$box xMax] <= [$channel xMax] &&
+        [$box yMin] >= [$channel yMin] && [$box yMax] <= [$channel yMax]} {
+      incr inside
+    }
+  }
+  puts $summary "bank $bank channel holds $inside of [llength $registers] launch registers"
+}
+close $summary
+sta::redirect_file_append_begin $report_dir/placement.txt
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+report_checks -path_delay max -group_path_count 5 > $report_dir/setup_paths.txt
+
+# placement picture
+# the gui cannot write images in this build, so KLayout draws the outlines of the placed instances by kind
+set colors {
+  macro 0x606060 blockage 0x303050 rising_flop 0x3080ff falling_flop 0xff3030 clock_gate 0xffd000
+  repair 0x30c030 tap 0x404040 logic 0xb0b0b0 pin 0xffffff
+}
+set boxes_file $report_dir/placement_boxes.txt
+set handle [open $boxes_file w]
+puts $handle "die [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]"
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $handle "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set kind macro
+  } elseif {[string match SDFH* $master]} {
+    set kind rising_flop
+  } elseif {[string match SDFL* $master]} {
+    set kind falling_flop
+  } elseif {[string match ICG* $master]} {
+    set kind clock_gate
+  } elseif {[string match TAPCELL* $master]} {
+    set kind tap
+  } elseif {[$inst getSourceType] eq "TIMING"} {
+    set kind repair
+  } else {
+    set kind logic
+  }
+  set box [$inst getBBox]
+  puts $handle "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    puts $handle "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $handle
+
+set dbu [$block getDbUnitsPerMicron]
+set picture_script $report_dir/placement_picture.py
+set handle [open $picture_script w]
+puts $handle "import pya
+words = colors.split()
+colors = dict(zip(words\[0::2\], (int(value, 16) for value in words\[1::2\])))
+numbers = {kind: number for number, kind in enumerate(\['die'\] + list(colors))}
+layout = pya.Layout()
+layout.dbu = 1.0 / $dbu
+top = layout.create_cell('placement')
+for line in open(boxes_file):
+    kind, *corners = line.split()
+    top.shapes(layout.layer(numbers\[kind\], 0)).insert(pya.Box(*map(int, corners)))
+view = pya.LayoutView()
+view.set_config('background-color', '#000000')
+view.show_layout(layout, False)
+view.clear_layers()
+for kind, number in numbers.items():
+    properties = pya.LayerPropertiesNode()
+    properties.source = f'{number}/0@1'
+    properties.fill_color = colors.get(kind, 0xffffff)
+    properties.frame_color = colors.get(kind, 0xffffff)
+    properties.dither_pattern = 1 if kind == 'die' else 0
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, 2400, 1600)"
+close $handle
+exec klayout -zz -rd boxes_file=$boxes_file -rd png_file=$report_dir/placement.png -rd colors=$colors \
+  -r $picture_script
+set summary [open $report_dir/placement.txt a]
+puts $summary "placement.png colors: [join $colors { }]"
+close $summary
+
+# congestion estimate
+# the clock is skipped, since its tree is not built yet, and one round of rip-up is enough for an estimate
+global_route -allow_congestion -congestion_iterations 1 -skip_large_fanout_nets 1000 -verbose \
+  -congestion_report_file $report_dir/congestion.rpt

@@ -1,0 +1,1991 @@
+`timescale 1ns / 1ps
+
+module ridgeback_fre_tb;
+
+  import fre_reference_pkg::*;
+
+  localparam int PORTS = 4;
+  localparam int WATCHDOG_CYCLES = 6000;
+  localparam logic [35:0] BOGUS_PAGE = 36'hbad_0bad_0;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_PARAMS = 12'h004;
+  localparam logic [11:0] REG_CONTROL = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00c;
+  localparam logic [11:0] REG_PARKED_STREAMS = 12'h010;
+  localparam logic [11:0] REG_PARKED_BEATS = 12'h020;
+  localparam logic [11:0] REG_REPLAYED_BEATS = 12'h024;
+  localparam logic [11:0] REG_FAULT_RECORDS = 12'h028;
+  localparam logic [11:0] REG_RESUMES = 12'h02c;
+  localparam logic [11:0] REG_RESUMES_DROPPED = 12'h030;
+  localparam logic [11:0] REG_SQUASHED_BEATS = 12'h034;
+  localparam logic [11:0] REG_STALL_CYCLES = 12'h038;
+
+  // ports of the block
+  logic clk;
+  logic rst_n;
+  logic rst_axil_n;
+  logic half_rate_phase;
+  logic park_valid [PORTS];
+  wire park_ready [PORTS];
+  logic [319:0] park_beat [PORTS];
+  wire [MAX_STREAMS-1:0] parked;
+  wire replay_valid [2];
+  logic replay_ready [2];
+  wire [319:0] replay_beat [2];
+  wire fault_valid;
+  logic fault_ready;
+  wire [127:0] fault_record;
+  logic resume_valid;
+  wire resume_ready;
+  logic [63:0] resume_cmd;
+  logic axil_awvalid;
+  wire axil_awready;
+  logic [11:0] axil_awaddr;
+  logic axil_wvalid;
+  wire axil_wready;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  wire axil_bvalid;
+  logic axil_bready;
+  wire [1:0] axil_bresp;
+  logic axil_arvalid;
+  wire axil_arready;
+  logic [11:0] axil_araddr;
+  wire axil_rvalid;
+  logic axil_rready;
+  wire [31:0] axil_rdata;
+  wire [1:0] axil_rresp;
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  ridgeback_fre dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_axil_n(rst_axil_n),
+    .half_rate_phase(half_rate_phase),
+    .park0_valid(park_valid[0]),
+    .park0_ready(park_ready[0]),
+    .park0_beat(park_beat[0]),
+    .park1_valid(park_valid[1]),
+    .park1_ready(park_ready[1]),
+    .park1_beat(park_beat[1]),
+    .park2_valid(park_valid[2]),
+    .park2_ready(park_ready[2]),
+    .park2_beat(park_beat[2]),
+    .park3_valid(park_valid[3]),
+    .park3_ready(park_ready[3]),
+    .park3_beat(park_beat[3]),
+    .parked(parked),
+    .replay0_valid(replay_valid[0]),
+    .replay0_ready(replay_ready[0]),
+    .replay0_beat(replay_beat[0]),
+    .replay1_valid(replay_valid[1]),
+    .replay1_ready(replay_ready[1]),
+    .replay1_beat(replay_beat[1]),
+    .fault_valid(fault_valid),
+    .fault_ready(fault_ready),
+    .fault_record(fault_record),
+    .resume_valid(resume_valid),
+    .resume_ready(resume_ready),
+    .resume_cmd(resume_cmd),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_awaddr(axil_awaddr),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_bresp(axil_bresp),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_araddr(axil_araddr),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  fre_reference reference;
+
+  // run state
+  string test_name;
+  int seed;
+  longint cyc;
+  int errors;
+  bit finished;
+  longint last_progress;
+  longint cycle_limit;
+  bit checks_on;
+  bit axil_checks_on;
+  event sampled;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL cycle %0d: %s", cyc - 1, message);
+  endfunction
+
+  // clock
+  real period_ns;
+  real high_ns;
+  real low_ns;
+
+  initial begin
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    clk = 1'b0;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // values for the next cycle, applied at the falling edge
+  logic nxt_rst_n;
+  logic nxt_rst_axil_n;
+  logic nxt_half_rate_phase;
+  logic nxt_park_valid [PORTS];
+  logic [319:0] nxt_park_beat [PORTS];
+  logic nxt_replay_ready [2];
+  logic nxt_fault_ready;
+  logic nxt_resume_valid;
+  logic [63:0] nxt_resume_cmd;
+  logic nxt_axil_awvalid;
+  logic [11:0] nxt_axil_awaddr;
+  logic nxt_axil_wvalid;
+  logic [31:0] nxt_axil_wdata;
+  logic [3:0] nxt_axil_wstrb;
+  logic nxt_axil_bready;
+  logic nxt_axil_arvalid;
+  logic [11:0] nxt_axil_araddr;
+  logic nxt_axil_rready;
+
+  // reset pin history, in cycles whose falling edge moved the pin
+  longint core_fall;
+  longint core_rise;
+  longint axil_fall;
+  longint axil_rise;
+  bit core_pin_low;
+  bit axil_pin_low;
+  int axil_edges_since_fall;
+  int axil_edges_since_rise;
+  int core_axil_edges;
+  bit phase_glitch;
+
+  always @(negedge clk) begin
+    if (rst_n && !nxt_rst_n) begin
+      core_fall = cyc;
+      core_pin_low = 1;
+      core_axil_edges = 0;
+    end
+    if (!rst_n && nxt_rst_n) begin
+      core_rise = cyc;
+      core_pin_low = 0;
+    end
+    if (rst_axil_n && !nxt_rst_axil_n) begin
+      axil_fall = cyc;
+      axil_pin_low = 1;
+      axil_edges_since_fall = 0;
+    end
+    if (!rst_axil_n && nxt_rst_axil_n) begin
+      axil_rise = cyc;
+      axil_pin_low = 0;
+      axil_edges_since_rise = 0;
+    end
+    rst_n = nxt_rst_n;
+    rst_axil_n = nxt_rst_axil_n;
+    half_rate_phase = nxt_half_rate_phase;
+    for (int p = 0; p < PORTS; p++) begin
+      park_valid[p] = nxt_park_valid[p];
+      park_beat[p] = nxt_park_beat[p];
+    end
+    replay_ready[0] = nxt_replay_ready[0];
+    replay_ready[1] = nxt_replay_ready[1];
+    fault_ready = nxt_fault_ready;
+    resume_valid = nxt_resume_valid;
+    resume_cmd = nxt_resume_cmd;
+    axil_awvalid = nxt_axil_awvalid;
+    axil_awaddr = nxt_axil_awaddr;
+    axil_wvalid = nxt_axil_wvalid;
+    axil_wdata = nxt_axil_wdata;
+    axil_wstrb = nxt_axil_wstrb;
+    axil_bready = nxt_axil_bready;
+    axil_arvalid = nxt_axil_arvalid;
+    axil_araddr = nxt_axil_araddr;
+    axil_rready = nxt_axil_rready;
+  end
+
+  // core ports accept nothing from the cycle after the request until the reset has been applied
+  function automatic bit core_blocked(longint t);
+    if (core_fall < -1000)
+      return 0;
+    if (t < core_fall + 3)
+      return 0;
+    if (core_pin_low || core_rise < core_fall)
+      return 1;
+    return t <= core_rise + 4;
+  endfunction
+
+  // core reset requested, applied or still releasing
+  function automatic bit core_resetting(longint t);
+    if (core_fall < -1000)
+      return 0;
+    if (t < core_fall)
+      return 0;
+    if (core_pin_low || core_rise < core_fall)
+      return 1;
+    return t <= core_rise + 12;
+  endfunction
+
+  // traffic knobs
+  int active_streams;
+  int first_stream;
+  int request_permille;
+  int requests_per_cycle;
+  int miss_permille;
+  int write_permille;
+  int faulted_page_permille;
+  bit divert_all;
+  bit generate_on;
+  int pending_limit;
+  int buffer_limit;
+  int replay_ready_permille [2];
+  int fault_ready_permille;
+  bit host_auto;
+  int host_delay_min;
+  int host_delay_max;
+  int bogus_permille;
+  int duplicate_permille;
+  logic [35:0] miss_pages [$];
+  logic [35:0] clean_pages [$];
+
+  // translation model
+  fre_request_store requests;
+  longint last_miss_taken [logic [35:0]];
+  longint last_resume_of_page [logic [35:0]];
+  bit offer_valid [PORTS];
+  request_t offer [PORTS];
+  int offers_of_stream [MAX_STREAMS];
+  int transfers_now [MAX_STREAMS];
+  int transfers_before [MAX_STREAMS];
+  longint unsigned east_queue [MAX_STREAMS][$];
+  logic [MAX_STREAMS-1:0] parked_seen;
+  longint unsigned direct_requests;
+  longint unsigned park_transfers;
+  longint unsigned replay_transfers;
+  longint park_cycle_of [longint unsigned];
+  longint replay_cycle_of [longint unsigned];
+  int replay_port_of [longint unsigned];
+
+  function automatic logic [35:0] random_page(bit miss);
+    if (miss || (faulted_page_permille > 0 && $urandom_range(0, 999) < faulted_page_permille))
+      return miss_pages[$urandom_range(0, miss_pages.size() - 1)];
+    return clean_pages[$urandom_range(0, clean_pages.size() - 1)];
+  endfunction
+
+  function automatic void generate_requests();
+    if (!generate_on || requests.total >= pending_limit || reference.pending_beats() > buffer_limit)
+      return;
+    for (int k = 0; k < requests_per_cycle; k++)
+      if ($urandom_range(0, 999) < request_permille) begin
+        int stream = first_stream + $urandom_range(0, active_streams - 1);
+        bit miss = $urandom_range(0, 999) < miss_permille;
+        bit write = $urandom_range(0, 999) < write_permille;
+        void'(requests.push(stream % stream_count, miss, write, random_page(miss), divert_all, -1, 0));
+      end
+  endfunction
+
+  // east merge: every request of a stream arrives in issue order
+  function automatic void east_arrival(int stream, longint unsigned id, string source);
+    if (east_queue[stream].size() == 0) begin
+      fail($sformatf("east merge: stream %0d request id %0d arrived from %s, no request of the stream was outstanding",
+                     stream, id, source));
+      return;
+    end
+    if (east_queue[stream][0] != id) begin
+      int position = -1;
+      foreach (east_queue[stream][k])
+        if (east_queue[stream][k] == id)
+          position = k;
+      fail($sformatf("east merge: stream %0d request id %0d arrived from %s ahead of older request id %0d (%0d older outstanding)",
+                     stream, id, source, east_queue[stream][0], position));
+      if (position > 0) begin
+        east_queue[stream].delete(position);
+        return;
+      end
+    end
+    void'(east_queue[stream].pop_front());
+  endfunction
+
+  // offers for the next cycle; direct requests leave in that cycle
+  function automatic void translation_decide(longint next_cycle);
+    int last_port [MAX_STREAMS];
+    int placed [MAX_STREAMS];
+    int start;
+    for (int s = 0; s < stream_count; s++) begin
+      last_port[s] = -1;
+      placed[s] = 0;
+    end
+    start = $urandom_range(0, stream_count - 1);
+    for (int k = 0; k < stream_count; k++) begin
+      int s = (start + k) % stream_count;
+      int issued = 0;
+      while (requests.pending[s].size() > 0 && issued < PORTS) begin
+        request_t request = requests.pending[s][0];
+        int guard = offers_of_stream[s] + transfers_now[s] + transfers_before[s];
+        bit must_park = request.miss || request.force_divert || guard > 0 || placed[s] > 0 || parked_seen[s];
+        if (request.not_before > next_cycle)
+          break;
+        if (request.miss && !request.force_divert && last_resume_of_page.exists(beat_page(request.beat))
+            && next_cycle - last_resume_of_page[beat_page(request.beat)] < 8)
+          break;
+        if (core_resetting(next_cycle) && !must_park)
+          break;
+        if (must_park) begin
+          int port = -1;
+          if (offers_of_stream[s] > 0)
+            break;
+          for (int p = last_port[s] + 1; p < PORTS; p++)
+            if (!offer_valid[p] && (request.force_port < 0 || request.force_port == p)) begin
+              port = p;
+              break;
+            end
+          if (port < 0)
+            break;
+          offer_valid[port] = 1;
+          offer[port] = request;
+          if (reference.trace)
+            $display("trace %0d: offer id %0d stream %0d miss %0d page %h on park%0d", next_cycle, request.id, s, request.miss, beat_page(request.beat), port);
+          last_port[s] = port;
+          placed[s]++;
+          east_queue[s].push_back(request.id);
+        end else begin
+          east_queue[s].push_back(request.id);
+          east_arrival(s, request.id, "translation (direct)");
+          direct_requests++;
+          last_progress = next_cycle;
+        end
+        void'(requests.pending[s].pop_front());
+        requests.total--;
+        issued++;
+      end
+    end
+    for (int s = 0; s < stream_count; s++)
+      offers_of_stream[s] += placed[s];
+    for (int p = 0; p < PORTS; p++) begin
+      nxt_park_valid[p] = offer_valid[p];
+      nxt_park_beat[p] = offer_valid[p] ? offer[p].beat : park_beat[p];
+    end
+  endfunction
+
+  // host model
+  typedef struct {
+    longint due;
+    logic [63:0] command;
+    bit exact;
+  } host_resume_t;
+
+  host_resume_t host_queue [$];
+  bit resume_offered;
+  longint last_resume_offer;
+  int park_ready_low_recent;
+  int park_ready_low_run;
+  longint unsigned records_taken_total;
+  longint unsigned resumes_sent;
+  longint unsigned bogus_sent;
+
+  function automatic void host_schedule(logic [63:0] command, longint due, bit exact);
+    host_resume_t item;
+    int position = host_queue.size();
+    item.due = due;
+    item.command = command;
+    item.exact = exact;
+    for (int k = 0; k < host_queue.size(); k++)
+      if (host_queue[k].due > due) begin
+        position = k;
+        break;
+      end
+    host_queue.insert(position, item);
+  endfunction
+
+  function automatic logic [63:0] resume_command(int index, logic [35:0] page);
+    logic [63:0] command;
+    command = {$urandom(), $urandom()};
+    command[35:0] = page;
+    command[39:36] = index[3:0];
+    return command;
+  endfunction
+
+  function automatic void host_record(logic [127:0] record, longint t);
+    records_taken_total++;
+    if (!host_auto)
+      return;
+    begin
+      longint due = t + $urandom_range(host_delay_min, host_delay_max);
+      logic [63:0] command = resume_command(int'(record[39:36]), record[35:0]);
+      host_schedule(command, due, 0);
+      if ($urandom_range(0, 999) < duplicate_permille)
+        host_schedule(command, due + $urandom_range(1, 12), 0);
+      if ($urandom_range(0, 999) < bogus_permille)
+        host_schedule(resume_command($urandom_range(0, 15), BOGUS_PAGE ^ 36'($urandom_range(0, 7))),
+                      t + $urandom_range(1, 40), 0);
+    end
+  endfunction
+
+  // a miss on the page still waiting for its park decision would make the outcome depend on when the decision falls
+  function automatic bit page_settled(logic [35:0] page, longint next_cycle);
+    for (int p = 0; p < PORTS; p++)
+      if (offer_valid[p] && offer[p].miss && beat_page(offer[p].beat) == page)
+        return 0;
+    if (!last_miss_taken.exists(page))
+      return 1;
+    if (next_cycle - last_miss_taken[page] < 8)
+      return 0;
+    return park_ready_low_run >= 16 || !(park_ready_low_run > 0 && last_miss_taken[page] >= next_cycle - park_ready_low_run - 8);
+  endfunction
+
+  function automatic void host_decide(longint next_cycle);
+    int choice = -1;
+    if (resume_offered) begin
+      nxt_resume_valid = 1;
+      return;
+    end
+    nxt_resume_valid = 0;
+    if (core_resetting(next_cycle) || host_queue.size() == 0)
+      return;
+    if (host_queue[0].exact) begin
+      if (host_queue[0].due < next_cycle)
+        fail($sformatf("host: resume %h could not be sent in cycle %0d as planned", host_queue[0].command, host_queue[0].due));
+      if (host_queue[0].due > next_cycle)
+        return;
+      choice = 0;
+    end else begin
+      if (reference.table_blocked()) begin
+        if (next_cycle - last_resume_offer < 4)
+          return;
+      end else if (park_ready_low_recent > 0 && park_ready_low_run < 16) begin
+        return;
+      end
+      foreach (host_queue[k])
+        if (host_queue[k].due <= next_cycle && !host_queue[k].exact && page_settled(host_queue[k].command[35:0], next_cycle)) begin
+          choice = k;
+          break;
+        end
+      if (choice < 0)
+        return;
+    end
+    nxt_resume_valid = 1;
+    nxt_resume_cmd = host_queue[choice].command;
+    if (reference.trace)
+      $display("trace %0d: resume offered %h", next_cycle, host_queue[choice].command[39:0]);
+    last_resume_of_page[host_queue[choice].command[35:0]] = next_cycle;
+    resume_offered = 1;
+    last_resume_offer = next_cycle;
+    host_queue.delete(choice);
+  endfunction
+
+  // AXI4-Lite master
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int order;
+  } axil_command_t;
+
+  typedef struct {
+    bit done;
+    bit aborted;
+    bit address_taken;
+    bit data_taken;
+    bit write_landed;
+    longint start_cycle;
+    longint taken_cycle;
+    logic [1:0] response;
+    logic [31:0] read_data;
+    logic [31:0] expected_data;
+  } axil_result_t;
+
+  axil_command_t axil_queue [$];
+  int axil_queue_ids [$];
+  axil_result_t axil_results [int];
+  int axil_next_id;
+  int axil_active_id;
+  axil_command_t axil_active;
+  bit axil_active_valid;
+  bit axil_waiting_response;
+  int axil_abort_id;
+  int axil_ready_permille;
+  longint unsigned axil_accesses;
+
+  // core register model
+  typedef struct {
+    longint from_cycle;
+    int value;
+  } endpoint_step_t;
+
+  endpoint_step_t endpoint_history [$];
+  int endpoint_now;
+  bit phase_error_expected;
+  longint phase_error_settle;
+
+  function automatic int endpoint_at(longint cycle);
+    int value = 0;
+    longint latest = -NEVER;
+    foreach (endpoint_history[k])
+      if (endpoint_history[k].from_cycle <= cycle && endpoint_history[k].from_cycle >= latest) begin
+        value = endpoint_history[k].value;
+        latest = endpoint_history[k].from_cycle;
+      end
+    return value;
+  endfunction
+
+  function automatic void endpoint_set(int value, longint from_cycle);
+    endpoint_step_t step;
+    step.from_cycle = from_cycle;
+    step.value = value;
+    endpoint_history.push_back(step);
+    if (endpoint_history.size() > 16)
+      void'(endpoint_history.pop_front());
+    endpoint_now = endpoint_at(NEVER);
+  endfunction
+
+  function automatic int unsigned endpoint_mask(longint first, longint last);
+    int unsigned mask = 0;
+    mask |= 1 << endpoint_at(first);
+    foreach (endpoint_history[k])
+      if (endpoint_history[k].from_cycle > first && endpoint_history[k].from_cycle <= last)
+        mask |= 1 << endpoint_history[k].value;
+    return mask;
+  endfunction
+
+  // a write reaches the core at the first clk edge after the edge that took it
+  function automatic void axil_write_landed(axil_command_t command, longint t);
+    if (command.address[11:2] == REG_CONTROL[11:2] && command.strobe[0])
+      endpoint_set(int'(command.data[3:0]), t + 2);
+    if (command.address[11:2] == REG_STATUS[11:2] && command.strobe[0] && command.data[0])
+      phase_error_expected = 0;
+  endfunction
+
+  function automatic bit axil_transfer_forbidden(longint t);
+    if (axil_pin_low && axil_edges_since_fall >= 3)
+      return 1;
+    if (!axil_pin_low && axil_rise > axil_fall && axil_rise > -1000 && axil_edges_since_rise <= 3)
+      return 1;
+    if (core_fall > -1000 && core_axil_edges >= 2 && (core_pin_low || core_rise < core_fall || t <= core_rise + 4))
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic void axil_finish(int id, bit aborted);
+    axil_results[id].done = 1;
+    axil_results[id].aborted = aborted;
+    axil_active_valid = 0;
+    axil_waiting_response = 0;
+  endfunction
+
+  // one axil_clk edge: handshakes of cycle t
+  function automatic void axil_edge(longint t);
+    bit aw = axil_awvalid && axil_awready;
+    bit w = axil_wvalid && axil_wready;
+    bit ar = axil_arvalid && axil_arready;
+    bit b = axil_bvalid && axil_bready;
+    bit r = axil_rvalid && axil_rready;
+
+    if (axil_pin_low)
+      axil_edges_since_fall++;
+    else
+      axil_edges_since_rise++;
+    if (core_fall > -1000 && t >= core_fall + 2)
+      core_axil_edges++;
+
+    if (!axil_checks_on)
+      return;
+
+    if (axil_transfer_forbidden(t) && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
+      fail($sformatf("axil: ready high (aw %b w %b ar %b) while its reset or the core reset holds the slave (axil edge %0d after rst_axil_n %s in cycle %0d)",
+                     axil_awready, axil_wready, axil_arready, axil_pin_low ? axil_edges_since_fall : axil_edges_since_rise,
+                     axil_pin_low ? "fell" : "rose", axil_pin_low ? axil_fall : axil_rise));
+    if ((aw || w || ar) && axil_transfer_forbidden(t))
+      fail($sformatf("axil: %s%s%s taken while its reset or the core reset holds the readies low",
+                     aw ? "awvalid " : "", w ? "wvalid " : "", ar ? "arvalid" : ""));
+    if (aw || w || ar || b || r)
+      last_progress = t;
+
+    // responses of an access dropped by the AXI4-Lite reset
+    if ((b || r) && axil_abort_id >= 0 && axil_edges_since_fall <= 4 && axil_fall > axil_rise - 1) begin
+      axil_results[axil_abort_id].response = b ? axil_bresp : axil_rresp;
+      axil_results[axil_abort_id].read_data = axil_rdata;
+      b = 0;
+      r = 0;
+    end
+
+    if (axil_active_valid) begin
+      if (axil_active.write) begin
+        if (aw)
+          axil_results[axil_active_id].address_taken = 1;
+        if (w)
+          axil_results[axil_active_id].data_taken = 1;
+        if ((aw || w) && axil_results[axil_active_id].address_taken && axil_results[axil_active_id].data_taken) begin
+          axil_results[axil_active_id].write_landed = 1;
+          axil_results[axil_active_id].taken_cycle = t;
+          axil_write_landed(axil_active, t);
+        end
+        if (r)
+          fail("axil: read response during a write");
+        if (b) begin
+          if (!axil_results[axil_active_id].write_landed)
+            fail($sformatf("axil: write response to %h before address and data were both taken", axil_active.address));
+          axil_results[axil_active_id].response = axil_bresp;
+          axil_finish(axil_active_id, 0);
+        end
+      end else begin
+        if (ar) begin
+          axil_results[axil_active_id].address_taken = 1;
+          axil_results[axil_active_id].taken_cycle = t;
+        end
+        if (b)
+          fail("axil: write response during a read");
+        if (r) begin
+          if (!axil_results[axil_active_id].address_taken)
+            fail($sformatf("axil: read response from %h before the address was taken", axil_active.address));
+          axil_results[axil_active_id].response = axil_rresp;
+          axil_results[axil_active_id].read_data = axil_rdata;
+          axil_finish(axil_active_id, 0);
+        end
+      end
+    end else begin
+      if (aw || w || ar)
+        fail("axil: transfer taken with no access in flight");
+      if (b || r)
+        fail($sformatf("axil: %s response with no access in flight", b ? "write" : "read"));
+    end
+
+    // the AXI4-Lite reset drops the access in flight
+    if (axil_pin_low && axil_edges_since_fall >= 2 && axil_active_valid) begin
+      axil_abort_id = axil_active_id;
+      axil_finish(axil_active_id, 1);
+    end
+    if (!axil_pin_low && axil_edges_since_rise > 4)
+      axil_abort_id = -1;
+
+    // next access
+    if (!axil_active_valid && axil_queue.size() > 0 && !(axil_pin_low && axil_edges_since_fall >= 2)) begin
+      axil_active = axil_queue.pop_front();
+      axil_active_id = axil_queue_ids.pop_front();
+      axil_active_valid = 1;
+      axil_results[axil_active_id].start_cycle = t + 1;
+      axil_accesses++;
+    end
+
+    // drive
+    nxt_axil_awvalid = 0;
+    nxt_axil_wvalid = 0;
+    nxt_axil_arvalid = 0;
+    if (axil_active_valid) begin
+      axil_result_t result = axil_results[axil_active_id];
+      if (axil_active.write) begin
+        bit send_address = !result.address_taken && (axil_active.order != 2 || result.data_taken);
+        bit send_data = !result.data_taken && (axil_active.order != 1 || result.address_taken);
+        nxt_axil_awvalid = send_address;
+        nxt_axil_awaddr = axil_active.address;
+        nxt_axil_wvalid = send_data;
+        nxt_axil_wdata = axil_active.data;
+        nxt_axil_wstrb = axil_active.strobe;
+      end else begin
+        nxt_axil_arvalid = !result.address_taken;
+        nxt_axil_araddr = axil_active.address;
+      end
+    end
+    nxt_axil_bready = $urandom_range(0, 999) < axil_ready_permille;
+    nxt_axil_rready = $urandom_range(0, 999) < axil_ready_permille;
+  endfunction
+
+  // protocol memory of the outputs
+  bit replay_held [2];
+  logic [319:0] replay_held_beat [2];
+  bit record_held;
+  logic [127:0] record_held_value;
+  bit record_new;
+  logic [MAX_STREAMS-1:0] expected_parked [3];
+  longint park_ready_low_cycles;
+  longint unexplained_stall_cycles;
+  bit stall_episode;
+  longint blocked_seen_since;
+
+  function automatic logic [MAX_STREAMS-1:0] parked_now();
+    logic [MAX_STREAMS-1:0] vector;
+    for (int s = 0; s < stream_count; s++)
+      vector[s] = reference.in_block[s] > 0;
+    for (int s = stream_count; s < MAX_STREAMS; s++)
+      vector[s] = 0;
+    return vector;
+  endfunction
+
+  // a core reset empties the block: beats inside never reach the east side
+  function automatic void flush_core(longint t);
+    for (int s = 0; s < stream_count; s++)
+      foreach (reference.stream_queue[s][k]) begin
+        longint unsigned id = reference.stream_queue[s][k].id;
+        foreach (east_queue[s][j])
+          if (east_queue[s][j] == id) begin
+            east_queue[s].delete(j);
+            break;
+          end
+      end
+    reference.core_reset(t);
+    reference.retire_entries();
+    host_queue.delete();
+    resume_offered = 0;
+    record_held = 0;
+    replay_held[0] = 0;
+    replay_held[1] = 0;
+    for (int k = 0; k < 3; k++)
+      expected_parked[k] = '0;
+    endpoint_set(0, core_fall + 6);
+    phase_error_expected = 0;
+  endfunction
+
+  logic hrp_previous;
+  logic [MAX_STREAMS-1:0] parked_dut;
+
+  // one clk edge
+  always @(posedge clk) begin
+    longint t;
+    bit stall_now;
+    bit core_window;
+    bit axil_now;
+    int s;
+    longint unsigned id;
+    cyc = cyc + 1;
+    t = cyc - 1;
+    parked_dut = parked & ((MAX_STREAMS'(1) << stream_count) - 1);
+
+    if (!finished) begin
+      core_window = core_blocked(t);
+      axil_now = hrp_previous;
+
+      // resets in progress
+      if (core_fall > -1000 && t == core_fall + 3)
+        flush_core(t);
+
+      // park ports
+      stall_now = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (checks_on && !core_resetting(t) && park_ready[p] !== 1'b1)
+          stall_now = 1;
+      reference.step(t, stall_now || park_ready_low_recent > 0);
+      park_ready_low_recent = park_ready_low_recent > 0 ? park_ready_low_recent - 1 : 0;
+      park_ready_low_run = stall_now ? park_ready_low_run + 1 : 0;
+      for (int s = 0; s < stream_count; s++) begin
+        transfers_before[s] = transfers_now[s];
+        transfers_now[s] = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (checks_on && core_window && park_ready[p] !== 1'b0)
+          fail($sformatf("park%0d: ready not low while the core reset holds the port", p));
+        if (park_valid[p] && park_ready[p] === 1'b1) begin
+          s = offer[p].stream;
+          if (checks_on && core_window)
+            fail($sformatf("park%0d: beat of stream %0d taken while the core reset holds the port", p, s));
+          if (!offer_valid[p])
+            fail($sformatf("park%0d: transfer with no beat on offer", p));
+          reference.park(park_beat[p], t);
+          if (beat_miss(park_beat[p]))
+            last_miss_taken[beat_page(park_beat[p])] = t;
+          park_cycle_of[offer[p].id] = t;
+          offer_valid[p] = 0;
+          offers_of_stream[s]--;
+          transfers_now[s]++;
+          park_transfers++;
+          last_progress = t;
+        end
+      end
+      if (stall_now && reference.trace)
+        $display("trace %0d: park ready %b%b%b%b, table blocked %0d", t, park_ready[3], park_ready[2], park_ready[1], park_ready[0], reference.table_blocked());
+      if (stall_now) begin
+        park_ready_low_recent = 3;
+        park_ready_low_cycles++;
+        if (!reference.table_blocked())
+          unexplained_stall_cycles++;
+      end
+      if (reference.table_blocked()) begin
+        if (blocked_seen_since < 0)
+          blocked_seen_since = t;
+        if (t - blocked_seen_since >= 3 && t - reference.last_resume_act > 4 && checks_on && !core_resetting(t))
+          for (int p = 0; p < PORTS; p++)
+            if (park_ready[p] !== 1'b0)
+              fail($sformatf("park%0d: ready high while the fault table is full and a miss has waited since cycle %0d",
+                             p, blocked_seen_since));
+      end else begin
+        blocked_seen_since = -1;
+      end
+
+      // replay ports
+      for (int p = 0; p < 2; p++) begin
+        if (checks_on && !core_resetting(t) && replay_held[p] && !(replay_valid[p] === 1'b1 && replay_beat[p] === replay_held_beat[p]))
+          fail($sformatf("replay%0d: beat withdrawn or changed before it was taken", p));
+        if (checks_on && core_window && replay_valid[p] === 1'b1)
+          fail($sformatf("replay%0d: valid while the core reset holds the port", p));
+        replay_held[p] = replay_valid[p] === 1'b1 && !replay_ready[p];
+        replay_held_beat[p] = replay_beat[p];
+        if (checks_on && replay_valid[p] === 1'b1 && replay_ready[p]) begin
+          id = beat_id(replay_beat[p]);
+          s = beat_stream_raw(replay_beat[p]) % stream_count;
+          reference.replay(replay_beat[p], p, t);
+          replay_cycle_of[id] = t;
+          replay_port_of[id] = p;
+          east_arrival(s, id, $sformatf("replay%0d", p));
+          replay_transfers++;
+          last_progress = t;
+        end
+      end
+
+      // fault port
+      if (checks_on) begin
+        if (!core_resetting(t) && record_held && !(fault_valid === 1'b1 && fault_record === record_held_value))
+          fail("fault port: record withdrawn or changed before it was taken");
+        if (core_window && fault_valid === 1'b1)
+          fail("fault port: valid while the core reset holds the port");
+        if (fault_valid === 1'b1 && (!record_held || record_new)) begin
+          if (!core_window)
+            reference.record_offered(fault_record, t, endpoint_mask(t - 4, t));
+        end
+        record_new = 0;
+        if (fault_valid === 1'b1 && fault_ready) begin
+          if (reference.trace)
+            $display("trace %0d: record taken index %0d page %h stream %0d write %0d sequence %0d", t, fault_record[39:36], fault_record[35:0], fault_record[46:40], fault_record[47], fault_record[59:52]);
+          reference.record_taken(fault_record, t);
+          host_record(fault_record, t);
+          last_progress = t;
+          record_held = 0;
+          record_new = 1;
+        end else begin
+          record_held = fault_valid === 1'b1;
+          record_held_value = fault_record;
+          if (!record_held)
+            record_new = 1;
+        end
+      end
+
+      // resume port
+      if (resume_valid && resume_ready === 1'b1) begin
+        if (checks_on && core_window)
+          fail("resume port: command taken while the core reset holds the port");
+        reference.resume(resume_cmd, t);
+        resume_offered = 0;
+        resumes_sent++;
+        last_progress = t;
+      end
+      if (checks_on && resume_ready !== 1'b1 && !core_resetting(t))
+        fail("resume port: resume_ready low while the core is out of reset");
+      if (checks_on && resume_ready !== 1'b0 && core_window)
+        fail("resume port: resume_ready not low while the core reset holds the port");
+
+      // parked vector, exact in every cycle outside a core reset
+      if (checks_on && !(core_fall > -1000 && t >= core_fall + 3 && t <= core_fall + 7)) begin
+        if (parked_dut !== expected_parked[1])
+          for (int s = 0; s < stream_count; s++)
+            if (parked_dut[s] !== expected_parked[1][s])
+              fail($sformatf("parked[%0d] is %b, expected %b (stream has %0d beats inside; the rule looks two cycles back)",
+                             s, parked_dut[s], expected_parked[1][s], reference.in_block[s]));
+      end
+      expected_parked[1] = expected_parked[0];
+      expected_parked[0] = parked_now();
+      parked_seen = parked_dut;
+
+      // AXI4-Lite
+      if (axil_now)
+        axil_edge(t);
+
+      // phase
+      if (checks_on && hrp_previous === half_rate_phase) begin
+        phase_error_expected = 1;
+        phase_error_settle = t + 6;
+      end
+
+      // next cycle
+      nxt_half_rate_phase = phase_glitch ? half_rate_phase : !half_rate_phase;
+      hrp_previous = half_rate_phase;
+      host_decide(t + 1);
+      generate_requests();
+      translation_decide(t + 1);
+      for (int p = 0; p < 2; p++)
+        nxt_replay_ready[p] = $urandom_range(0, 999) < replay_ready_permille[p];
+      nxt_fault_ready = $urandom_range(0, 999) < fault_ready_permille;
+
+      // watchdog
+      if (axil_active_valid && axil_results[axil_active_id].start_cycle < t - 400) begin
+        fail($sformatf("axil: %s of %h not completed in 400 cycles", axil_active.write ? "write" : "read", axil_active.address));
+        abort_run("axil");
+      end
+      if (checks_on && t - last_progress > WATCHDOG_CYCLES) begin
+        fail($sformatf("watchdog: no transfer on any port for %0d cycles", WATCHDOG_CYCLES));
+        abort_run("watchdog");
+      end
+      if (t > cycle_limit) begin
+        fail($sformatf("run exceeded %0d cycles", cycle_limit));
+        abort_run("cycle limit");
+      end
+    end
+    -> sampled;
+  end
+
+  // sequencer primitives
+  task automatic wait_cycles(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  function automatic bit block_idle();
+    if (requests.total > 0 || reference.pending_beats() > 0 || parked_dut !== '0)
+      return 0;
+    for (int p = 0; p < PORTS; p++)
+      if (offer_valid[p])
+        return 0;
+    if (fault_valid === 1'b1 || resume_offered)
+      return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle(int timeout, string what);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 6) begin
+      @(sampled);
+      last_progress = cyc;
+      waited++;
+      if (block_idle() && host_queue.size() == 0)
+        quiet++;
+      else
+        quiet = 0;
+      if (waited > timeout) begin
+        fail($sformatf("%s: block did not drain in %0d cycles (%0d beats inside, %0d requests waiting, %0d resumes queued)",
+                       what, timeout, reference.pending_beats(), requests.total, host_queue.size()));
+        abort_run("drain");
+        return;
+      end
+    end
+  endtask
+
+  function automatic int axil_issue(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    axil_command_t command;
+    int id = axil_next_id;
+    axil_result_t blank;
+    axil_next_id++;
+    command.write = write;
+    command.address = address;
+    command.data = data;
+    command.strobe = strobe;
+    command.order = $urandom_range(0, 2);
+    blank.done = 0;
+    blank.aborted = 0;
+    blank.address_taken = 0;
+    blank.data_taken = 0;
+    blank.write_landed = 0;
+    blank.taken_cycle = -1;
+    blank.response = 2'bxx;
+    blank.read_data = 'x;
+    blank.expected_data = 'x;
+    blank.start_cycle = -1;
+    axil_results[id] = blank;
+    axil_queue.push_back(command);
+    axil_queue_ids.push_back(id);
+    return id;
+  endfunction
+
+  task automatic axil_wait(int id, output axil_result_t result);
+    while (!axil_results[id].done)
+      @(sampled);
+    result = axil_results[id];
+    axil_results.delete(id);
+  endtask
+
+  task automatic axil_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                             output axil_result_t result);
+    int id = axil_issue(write, address, data, strobe);
+    axil_wait(id, result);
+  endtask
+
+  task automatic axil_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axil_result_t result;
+    axil_access(0, address, 0, 0, result);
+    data = result.read_data;
+    response = result.response;
+  endtask
+
+  task automatic axil_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                            output logic [1:0] response);
+    axil_result_t result;
+    axil_access(1, address, data, strobe, result);
+    response = result.response;
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] data;
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response !== 2'b00)
+      fail($sformatf("axil: read of %s (%h) gave resp %0d, expected OKAY", name, address, response));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("axil: %s reads %h, expected %h (mask %h)", name, data, expected, mask));
+  endtask
+
+  task automatic write_control(int endpoint);
+    logic [1:0] response;
+    axil_write(REG_CONTROL, 32'(endpoint), 4'b0001, response);
+    if (response !== 2'b00)
+      fail($sformatf("axil: write of CONTROL gave resp %0d", response));
+  endtask
+
+  // registers against the reference while nothing moves
+  task automatic check_registers(string where);
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [11:0] addresses [$];
+    logic [31:0] expected [$];
+    logic [31:0] masks [$];
+    int in_use = reference.entries_in_use();
+    int free_entries = BUFFER_ENTRIES - reference.pending_beats();
+    wait_cycles(4);
+    addresses = '{REG_ID, REG_PARAMS, REG_CONTROL, REG_STATUS, REG_PARKED_STREAMS, REG_PARKED_BEATS,
+                  REG_REPLAYED_BEATS, REG_FAULT_RECORDS, REG_RESUMES, REG_RESUMES_DROPPED,
+                  REG_SQUASHED_BEATS, REG_STALL_CYCLES};
+    expected = '{32'h46524501, {8'd0, 8'd16, 8'd8, 8'(stream_count)}, 32'(endpoint_now),
+                 {4'd0, 12'(free_entries), 3'd0, 5'(in_use), 6'd0, 1'b0, phase_error_expected}, 0,
+                 32'(reference.parked_beats), 32'(reference.replayed_beats), 32'(reference.records_taken),
+                 32'(reference.resumes_matched), 32'(reference.resumes_dropped), 0, 0};
+    masks = '{'1, 32'h00ff_ffff, 32'hf, 32'h0fff_1f03, '1, '1, '1, '1, '1, '1, 0, 0};
+    if (phase_error_settle >= cyc)
+      masks[3] = 32'h0fff_1f02;
+    foreach (addresses[k]) begin
+      axil_read(addresses[k], data, response);
+      if (response !== 2'b00)
+        fail($sformatf("axil: read of %h at %s gave resp %0d, expected OKAY", addresses[k], where, response));
+      else if ((data & masks[k]) !== (expected[k] & masks[k]))
+        fail($sformatf("axil: register %h reads %h at %s, expected %h (mask %h)", addresses[k], data, where, expected[k], masks[k]));
+      if (addresses[k] == REG_SQUASHED_BEATS)
+        squashed_read = data;
+      if (addresses[k] == REG_STALL_CYCLES)
+        stall_read = data;
+    end
+    if (stall_read > park_ready_low_cycles)
+      fail($sformatf("STALL_CYCLES %0d exceeds the %0d cycles in which park ready was low", stall_read, park_ready_low_cycles));
+    if (reference.table_stall_cycles > 0 && stall_read == 0)
+      fail("STALL_CYCLES is 0 after a fault table stall");
+    $display("cycle %0d: registers checked at %s (parked %0d, replayed %0d, records %0d, resumes %0d, dropped %0d, squashed %0d, stall cycles %0d)",
+             cyc, where, reference.parked_beats, reference.replayed_beats, reference.records_taken,
+             reference.resumes_matched, reference.resumes_dropped, squashed_read, stall_read);
+  endtask
+
+  logic [31:0] squashed_read;
+  logic [31:0] stall_read;
+
+  task automatic check_access_rules();
+    logic [31:0] data;
+    logic [1:0] response;
+    int previous_endpoint = endpoint_now;
+    axil_read(12'h014, data, response);
+    if (response !== 2'b10)
+      fail($sformatf("axil: read of unlisted 0x014 gave resp %0d, expected SLVERR", response));
+    axil_read(12'hffc, data, response);
+    if (response !== 2'b10)
+      fail($sformatf("axil: read of unlisted 0xffc gave resp %0d, expected SLVERR", response));
+    axil_write(12'h040, 32'h1, 4'hf, response);
+    if (response !== 2'b10)
+      fail($sformatf("axil: write of unlisted 0x040 gave resp %0d, expected SLVERR", response));
+    axil_write(REG_ID, 32'h0, 4'hf, response);
+    if (response !== 2'b00)
+      fail($sformatf("axil: write of read-only ID gave resp %0d, expected OKAY", response));
+    expect_read(REG_ID, 32'h46524501, '1, "ID after a write");
+    axil_write(REG_PARKED_BEATS, 32'h0, 4'hf, response);
+    axil_write(REG_CONTROL, 32'(previous_endpoint ^ 5), 4'b1110, response);
+    expect_read(REG_CONTROL, 32'(previous_endpoint), 32'hf, "CONTROL after a write without strobe 0");
+    write_control(previous_endpoint ^ 10);
+    expect_read(REG_CONTROL, 32'(previous_endpoint ^ 10), 32'hf, "CONTROL");
+  endtask
+
+  // end of run
+  longint unsigned min_replays;
+  longint unsigned min_records;
+  longint unsigned min_accesses;
+
+  string abort_reason;
+  bit abort_pending;
+
+  function automatic void abort_run(string why);
+    if (!abort_pending)
+      abort_reason = why;
+    abort_pending = 1;
+  endfunction
+
+  initial begin
+    abort_pending = 0;
+    abort_reason = "";
+    wait (abort_pending);
+    finish_run(abort_reason);
+  end
+
+  task automatic finish_run(string why);
+    finished = 1;
+    if (why == "drain")
+      for (int s = 0; s < stream_count; s++)
+        if (reference.in_block[s] > 0)
+          $display("  stream %0d holds %0d beats, oldest id %0d parked in cycle %0d miss %0d page %h",
+                   s, reference.in_block[s], reference.stream_queue[s][0].id,
+                   reference.stream_queue[s][0].park_cycle, reference.stream_queue[s][0].miss,
+                   reference.stream_queue[s][0].page);
+    $display("summary: %0d cycles, parked %0d, replayed %0d, direct %0d, opened %0d, merged %0d, records %0d, resumes sent %0d, flushed %0d, axil accesses %0d, unexplained stall cycles %0d",
+             cyc, park_transfers, replay_transfers, direct_requests, reference.total_opened, reference.total_merged,
+             reference.total_records, resumes_sent, reference.total_flushed, axil_accesses, unexplained_stall_cycles);
+    if (why != "")
+      $display("BENCH FAIL: run stopped early (%s)", why);
+    else if (errors + reference.errors > 0)
+      $display("BENCH FAIL: %0d check failures", errors + reference.errors);
+    else if (reference.total_replayed < min_replays || reference.total_records < min_records || axil_accesses < min_accesses)
+      $display("BENCH FAIL: too little checked (replayed %0d of %0d, records %0d of %0d, accesses %0d of %0d)",
+               reference.total_replayed, min_replays, reference.total_records, min_records, axil_accesses, min_accesses);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic end_test(string where);
+    divert_all = 0;
+    generate_on = 0;
+    host_auto = 1;
+    replay_ready_permille[0] = 1000;
+    replay_ready_permille[1] = 1000;
+    fault_ready_permille = 1000;
+    host_delay_min = 2;
+    host_delay_max = 20;
+    answer_open_entries();
+    wait_idle(8000, where);
+    reference.check_records_complete(cyc);
+    check_registers(where);
+    finish_run("");
+  endtask
+
+  // resumes for entries whose record the host took but did not answer
+  task automatic answer_open_entries();
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      int serial = reference.table_serial[i];
+      if (serial >= 0 && reference.entries[serial].taken)
+        host_schedule(resume_command(i, reference.entries[serial].page), cyc + 2 + i, 0);
+    end
+  endtask
+
+  // defaults
+  task automatic set_traffic_defaults();
+    active_streams = 48;
+    first_stream = 0;
+    request_permille = 700;
+    requests_per_cycle = 4;
+    miss_permille = 150;
+    write_permille = 300;
+    faulted_page_permille = 100;
+    requests.alias_permille = 0;
+    divert_all = 0;
+    generate_on = 0;
+    pending_limit = 64;
+    buffer_limit = BUFFER_ENTRIES + 64;
+    replay_ready_permille[0] = 1000;
+    replay_ready_permille[1] = 1000;
+    fault_ready_permille = 1000;
+    host_auto = 1;
+    host_delay_min = 10;
+    host_delay_max = 120;
+    bogus_permille = 0;
+    duplicate_permille = 0;
+    axil_ready_permille = 800;
+  endtask
+
+  function automatic void make_pages(int misses, int cleans);
+    miss_pages.delete();
+    clean_pages.delete();
+    for (int k = 0; k < misses; k++) begin
+      logic [35:0] page = {$urandom(), 4'($urandom())};
+      if (k > 0 && k % 4 == 0)
+        page = miss_pages[k - 1] ^ (36'd1 << $urandom_range(0, 35));
+      miss_pages.push_back(page);
+    end
+    for (int k = 0; k < cleans; k++)
+      clean_pages.push_back({$urandom(), 4'($urandom())} | 36'h8_0000_0000);
+    foreach (miss_pages[k])
+      miss_pages[k][35] = 0;
+  endfunction
+
+  // power-on
+  task automatic power_on();
+    logic [31:0] data;
+    logic [1:0] response;
+    nxt_rst_n = 0;
+    nxt_rst_axil_n = 0;
+    wait_cycles(12);
+    nxt_rst_n = 1;
+    nxt_rst_axil_n = 1;
+    wait_cycles(8);
+    checks_on = 1;
+    wait_cycles(4);
+    axil_checks_on = 1;
+    last_progress = cyc;
+    wait_cycles(8);
+
+    // the traffic is sized by the stream count the block reports
+    axil_read(REG_PARAMS, data, response);
+    if (response !== 2'b00 || data[7:0] < 32 || data[7:0] > 128 || data[3:0] != 0 || data[23:8] !== 16'h1008) begin
+      fail($sformatf("PARAMS reads %h (resp %0d), expected STREAMS a multiple of 16 from 32 to 128, 8 banks and 16 entries",
+                     data, response));
+      abort_run("params");
+    end else begin
+      stream_count = int'(data[7:0]);
+    end
+    if (active_streams > stream_count)
+      active_streams = stream_count;
+    $display("cycle %0d: PARAMS gives %0d streams", cyc, stream_count);
+  endtask
+
+  // one reset pulse in cycles, starting at the next falling edge
+  task automatic reset_pulse(bit core, bit axil, int length);
+    if (core)
+      nxt_rst_n = 0;
+    if (axil)
+      nxt_rst_axil_n = 0;
+    wait_cycles(length);
+    if (core)
+      nxt_rst_n = 1;
+    if (axil)
+      nxt_rst_axil_n = 1;
+  endtask
+
+  // isolated non-miss beat: park transfer to replay transfer
+  task automatic isolated_latency(int stream, int port, output longint latency, output int replay_port);
+    longint unsigned id;
+    int waited = 0;
+    wait_idle(3000, "latency");
+    id = requests.push(stream, 0, $urandom_range(0, 1), clean_pages[$urandom_range(0, clean_pages.size() - 1)], 1, port, 0);
+    while (!replay_cycle_of.exists(id)) begin
+      @(sampled);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("latency: isolated beat id %0d of stream %0d not replayed in 200 cycles", id, stream));
+        abort_run("latency");
+      end
+    end
+    latency = replay_cycle_of[id] - park_cycle_of[id];
+    replay_port = replay_port_of[id];
+  endtask
+
+  longint replay_latency;
+
+  task automatic measure_latency(int count);
+    longint latency;
+    int port_count [2];
+    port_count[0] = 0;
+    port_count[1] = 0;
+    replay_latency = -1;
+    for (int k = 0; k < count; k++) begin
+      int replay_port;
+      isolated_latency($urandom_range(0, stream_count - 1), k % PORTS, latency, replay_port);
+      port_count[replay_port]++;
+      if (replay_latency < 0)
+        replay_latency = latency;
+      else if (latency != replay_latency)
+        fail($sformatf("latency: isolated beat %0d replayed %0d cycles after its park transfer, the first took %0d",
+                       k, latency, replay_latency));
+    end
+    $display("cycle %0d: park transfer to replay transfer of an isolated beat: %0d cycles over %0d beats (%0d on replay0, %0d on replay1)",
+             cyc, replay_latency, count, port_count[0], port_count[1]);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    longint park_start;
+    longint replay_start;
+    longint window_start;
+    int window = 400;
+    real park_rate;
+    real replay_rate;
+    make_pages(12, 24);
+    measure_latency(48);
+
+    // the window carries only diverted beats on clean pages, so the figures measure the datapath
+    divert_all = 1;
+    miss_permille = 0;
+    faulted_page_permille = 0;
+    active_streams = stream_count < 48 ? stream_count : 48;
+    request_permille = 1000;
+    requests_per_cycle = 4;
+    pending_limit = 256;
+    generate_on = 1;
+    wait_cycles(150);
+    park_start = park_transfers;
+    replay_start = replay_transfers;
+    window_start = cyc;
+    wait_cycles(window);
+    park_rate = real'(park_transfers - park_start) / real'(window);
+    replay_rate = real'(replay_transfers - replay_start) / real'(window);
+    $display("cycle %0d: workload window of %0d cycles from cycle %0d", cyc, window, window_start);
+    $display("FIGURE park_beats_per_cycle %0.3f", park_rate);
+    $display("FIGURE replay_beats_per_cycle %0.3f", replay_rate);
+    generate_on = 0;
+    wait_idle(3000, "workload drain");
+    check_registers("workload window");
+
+    // misses and resumes
+    divert_all = 0;
+    miss_permille = 200;
+    faulted_page_permille = 150;
+    request_permille = 600;
+    pending_limit = 64;
+    generate_on = 1;
+    wait_cycles(1500);
+    min_replays = 2000;
+    min_records = 20;
+    min_accesses = 10;
+  endtask
+
+  task automatic test_random();
+    int rounds = 14;
+
+    // a full buffer is left to the stall run, where no resume meets an undecided miss
+    buffer_limit = 1200;
+    make_pages($urandom_range(4, 24), 16);
+    for (int round = 0; round < rounds; round++) begin
+      active_streams = $urandom_range(32, stream_count);
+      request_permille = $urandom_range(200, 1000);
+      requests_per_cycle = $urandom_range(1, 4);
+      miss_permille = $urandom_range(0, 400);
+      write_permille = $urandom_range(0, 1000);
+      faulted_page_permille = $urandom_range(0, 300);
+      requests.alias_permille = $urandom_range(0, 1) ? 250 : 0;
+      divert_all = $urandom_range(0, 3) == 0;
+      replay_ready_permille[0] = $urandom_range(0, 3) == 0 ? $urandom_range(300, 1000) : 1000;
+      replay_ready_permille[1] = $urandom_range(0, 3) == 0 ? $urandom_range(300, 1000) : 1000;
+      fault_ready_permille = $urandom_range(200, 1000);
+      host_delay_min = $urandom_range(1, 20);
+      host_delay_max = host_delay_min + $urandom_range(0, 200);
+      bogus_permille = $urandom_range(0, 200);
+      duplicate_permille = $urandom_range(0, 200);
+      generate_on = 1;
+      $display("cycle %0d: round %0d, %0d streams, request %0d/1000 x%0d, miss %0d/1000, replay ready %0d/%0d",
+               cyc, round, active_streams, request_permille, requests_per_cycle, miss_permille,
+               replay_ready_permille[0], replay_ready_permille[1]);
+      for (int k = 0; k < 12; k++) begin
+        int choice = $urandom_range(0, 9);
+        wait_cycles($urandom_range(20, 120));
+        if (choice < 5) begin
+          logic [31:0] data;
+          logic [1:0] response;
+          axil_read(12'(4 * $urandom_range(0, 14)), data, response);
+        end else if (choice < 7) begin
+          write_control($urandom_range(0, 15));
+        end else if (choice == 7 && k == 5 && round % 3 == 2) begin
+          reset_pulse($urandom_range(0, 1), 1, $urandom_range(8, 12));
+        end else if (choice == 8 && k == 7 && round % 4 == 3) begin
+          reset_pulse(1, 0, $urandom_range(8, 12));
+        end
+      end
+      if (round % 5 == 4) begin
+        generate_on = 0;
+        wait_idle(6000, "random round");
+        check_registers($sformatf("the end of round %0d", round));
+      end
+    end
+    min_replays = 5000;
+    min_records = 100;
+    min_accesses = 60;
+  endtask
+
+  // wait for a beat's park or replay transfer
+  task automatic wait_parked(longint unsigned id, int timeout);
+    int waited = 0;
+    while (!park_cycle_of.exists(id)) begin
+      @(sampled);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("request id %0d not taken at a park port in %0d cycles", id, timeout));
+        abort_run("park");
+      end
+    end
+  endtask
+
+  task automatic wait_replayed(longint unsigned id, int timeout);
+    int waited = 0;
+    while (!replay_cycle_of.exists(id)) begin
+      @(sampled);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("beat id %0d not replayed in %0d cycles", id, timeout));
+        abort_run("replay");
+      end
+    end
+  endtask
+
+  task automatic wait_records(longint unsigned count, int timeout);
+    int waited = 0;
+    while (records_taken_total < count) begin
+      @(sampled);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%0d fault records expected, %0d taken after %0d cycles", count, records_taken_total, timeout));
+        abort_run("records");
+      end
+    end
+  endtask
+
+  function automatic logic [35:0] fresh_page();
+    return {$urandom(), 4'($urandom())} & 36'h7_ffff_ffff;
+  endfunction
+
+  function automatic int entry_of_page(logic [35:0] page);
+    for (int i = 0; i < TABLE_ENTRIES; i++)
+      if (reference.table_serial[i] >= 0 && reference.entries[reference.table_serial[i]].page == page)
+        return i;
+    return -1;
+  endfunction
+
+  // resets in mid-traffic at every cycle of an access
+  task automatic test_resets(bit core, bit axil);
+    make_pages(8, 16);
+    active_streams = stream_count;
+    request_permille = 600;
+    miss_permille = 150;
+    generate_on = 1;
+    host_delay_min = 5;
+    host_delay_max = 60;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 12; offset++) begin
+        axil_result_t result;
+        axil_result_t after;
+        int id;
+        int after_id;
+        int value = $urandom_range(0, 15);
+        longint start;
+        wait_cycles($urandom_range(20, 120));
+        if (kind == 0)
+          id = axil_issue(1, REG_CONTROL, 32'(value), 4'b0001);
+        else
+          id = axil_issue(0, REG_CONTROL, 0, 0);
+        while (axil_results[id].start_cycle < 0)
+          @(sampled);
+        start = axil_results[id].start_cycle;
+        while (cyc < start + offset)
+          @(sampled);
+        reset_pulse(core, axil, 8);
+        after_id = axil_issue(0, REG_CONTROL, 0, 0);
+        axil_wait(id, result);
+        axil_wait(after_id, after);
+        if (core && !axil) begin
+          if (result.aborted || result.response !== 2'b00)
+            fail($sformatf("reset offset %0d: %s of CONTROL taken before the core reset got resp %0d",
+                           offset, kind == 0 ? "write" : "read", result.response));
+          if (kind == 1 && result.read_data[3:0] !== 4'(endpoint_at(result.taken_cycle)))
+            fail($sformatf("reset offset %0d: CONTROL read across the core reset gave %0d, expected %0d",
+                           offset, result.read_data[3:0], endpoint_at(result.taken_cycle)));
+        end
+        if (!result.aborted && result.response !== 2'b00)
+          fail($sformatf("reset offset %0d: %s of CONTROL completed with resp %0d", offset, kind == 0 ? "write" : "read", result.response));
+        if (after.aborted || after.response !== 2'b00)
+          fail($sformatf("reset offset %0d: read of CONTROL issued right after the reset got resp %0d", offset, after.response));
+        else if (after.read_data[3:0] !== 4'(endpoint_at(after.taken_cycle)))
+          fail($sformatf("reset offset %0d: CONTROL reads %0d after the reset, expected %0d (%s)",
+                         offset, after.read_data[3:0], endpoint_at(after.taken_cycle),
+                         kind == 0 ? (result.write_landed ? "the write was taken" : "the write was not taken") : "read"));
+        if (offset % 4 == 0)
+          $display("cycle %0d: %s reset at offset %0d of a %s, access %s", cyc,
+                   core && axil ? "both" : core ? "core" : "axil", offset, kind == 0 ? "write" : "read",
+                   result.aborted ? "dropped" : "completed");
+      end
+    min_replays = 200;
+    min_records = 10;
+    min_accesses = 40;
+  endtask
+
+  // park into a stream while its only entry is between grant and page check
+  task automatic test_late_append();
+    int trials = 0;
+    make_pages(4, 16);
+    measure_latency(8);
+    host_delay_min = 5;
+    host_delay_max = 20;
+    for (int variant = 0; variant < 3; variant++)
+      for (int d = 0; d <= replay_latency + 3; d++) begin
+        int stream = $urandom_range(0, stream_count - 1);
+        longint first = cyc + 3;
+        longint unsigned a;
+        longint unsigned b;
+        wait_idle(2000, "late append");
+        first = cyc + 3;
+        a = requests.push(stream, 0, 0, clean_pages[0], 1, d == 0 ? 0 : $urandom_range(0, 3), first);
+        b = requests.push(stream, variant == 1, $urandom_range(0, 1), variant == 1 ? fresh_page() : clean_pages[1],
+                         1, d == 0 ? 1 : $urandom_range(0, 3), first + d);
+        if (variant == 2)
+          void'(requests.push(stream, 0, 0, clean_pages[2], 1, -1, first + d + 1));
+        wait_parked(b, 200);
+        if (park_cycle_of[a] != first || park_cycle_of[b] != first + d)
+          fail($sformatf("late append: beats of stream %0d parked in cycles %0d and %0d, planned %0d and %0d",
+                         stream, park_cycle_of[a], park_cycle_of[b], first, first + d));
+        wait_idle(2000, "late append");
+        trials++;
+      end
+    $display("cycle %0d: late append, %0d trials over offsets 0 to %0d", cyc, trials, replay_latency + 3);
+    min_replays = 80;
+    min_records = 10;
+    min_accesses = 10;
+  endtask
+
+  // full fault table, every tail in one bank, full buffer
+  task automatic test_stall();
+    logic [35:0] held_pages [$];
+    logic [35:0] common_page;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint first_transfer;
+    longint last_transfer;
+    longint unsigned ids [$];
+    make_pages(4, 16);
+    host_auto = 0;
+
+    // fault table full
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      held_pages.push_back(fresh_page());
+      void'(requests.push(k, 1, $urandom_range(0, 1), held_pages[k], 1, -1, 0));
+    end
+    wait_records(TABLE_ENTRIES, 500);
+    for (int port = 0; port < PORTS; port++) begin
+      longint planned = cyc + 3;
+      logic [35:0] page = fresh_page();
+      for (int p = 0; p < PORTS; p++)
+        if (p == port)
+          void'(requests.push(20 + port, 1, 0, page, 1, p, planned));
+        else
+          void'(requests.push(24 + 4 * port + p, 0, 0, clean_pages[p], 1, p, planned));
+      active_streams = 16;
+      first_stream = 40;
+      miss_permille = 0;
+      faulted_page_permille = 0;
+      request_permille = 800;
+      generate_on = 1;
+      wait_cycles(30);
+      axil_read(REG_STATUS, data, response);
+      if (data[1] !== 1'b1 || data[12:8] !== 5'd16)
+        fail($sformatf("STATUS %h during a fault table stall, expected park_stall 1 and 16 entries in use", data));
+      generate_on = 0;
+      host_schedule(resume_command(entry_of_page(held_pages[0]), held_pages[0]), cyc + 1, 0);
+      void'(held_pages.pop_front());
+      held_pages.push_back(page);
+      wait_cycles(40);
+      if (reference.entries_in_use() != TABLE_ENTRIES)
+        fail($sformatf("stall: %0d entries in use after the held miss parked, expected 16", reference.entries_in_use()));
+    end
+    foreach (held_pages[k])
+      host_schedule(resume_command(entry_of_page(held_pages[k]), held_pages[k]), cyc + 2 + 4 * k, 0);
+    wait_idle(3000, "full table");
+    $display("cycle %0d: fault table stall at each port done (%0d table stall cycles)", cyc, reference.table_stall_cycles);
+
+    // every tail in one bank: each stream's last beat is the eighth of its block
+    first_stream = 0;
+    common_page = fresh_page();
+    begin
+      longint base = cyc + 3;
+      for (int s = 0; s < stream_count; s++)
+        void'(requests.push(s, 1, 0, common_page, 1, s % PORTS, base + s / PORTS));
+      base = base + stream_count / PORTS;
+      for (int s = 0; s < stream_count; s++)
+        for (int j = 0; j < 8; j++)
+          void'(requests.push(s, 0, 0, clean_pages[j % 4], 1, j % PORTS, base + 2 * s + j / PORTS));
+    end
+    wait_idle_parks(2000);
+    wait_cycles(20);
+    begin
+      longint base = cyc + 3;
+      for (int s = 0; s < stream_count; s++)
+        ids.push_back(requests.push(s, 0, 0, clean_pages[0], 1, s % PORTS, base + s / PORTS));
+    end
+    foreach (ids[k])
+      wait_parked(ids[k], 1000);
+    first_transfer = park_cycle_of[ids[16]];
+    last_transfer = park_cycle_of[ids[stream_count - 1]];
+    $display("cycle %0d: one beat into each of %0d streams whose tails share a bank: beats 17 to %0d took %0d cycles (%0.2f a cycle)",
+             cyc, stream_count, stream_count, last_transfer - first_transfer,
+             real'(stream_count - 17) / real'(last_transfer - first_transfer > 0 ? last_transfer - first_transfer : 1));
+    if (last_transfer - first_transfer < (stream_count - 17) * 8 / 10)
+      fail($sformatf("park rate with every tail in one bank is above one a cycle: %0d beats in %0d cycles",
+                     stream_count - 17, last_transfer - first_transfer));
+
+    // full buffer, every stream still stopped on the common page
+    divert_all = 1;
+    miss_permille = 0;
+    faulted_page_permille = 0;
+    active_streams = stream_count;
+    request_permille = 1000;
+    requests_per_cycle = 4;
+    pending_limit = 64;
+    generate_on = 1;
+    while (reference.pending_beats() < BUFFER_ENTRIES)
+      wait_cycles(1);
+    wait_cycles(40);
+    axil_read(REG_STATUS, data, response);
+    if (data[1] !== 1'b1 || data[27:16] !== 12'd0)
+      fail($sformatf("STATUS %h with a full buffer, expected park_stall 1 and no free entries", data));
+    $display("cycle %0d: buffer full, %0d beats taken and waiting", cyc, reference.pending_beats());
+    generate_on = 0;
+    host_schedule(resume_command(entry_of_page(common_page), common_page), cyc + 2, 1);
+    host_auto = 1;
+    wait_idle(6000, "full buffer");
+    min_replays = 2000;
+    min_records = 20;
+    min_accesses = 10;
+  endtask
+
+  task automatic wait_idle_parks(int timeout);
+    int waited = 0;
+    while (requests.total > 0 || offer_valid[0] || offer_valid[1] || offer_valid[2] || offer_valid[3]) begin
+      @(sampled);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("requests not taken at the park ports in %0d cycles", timeout));
+        abort_run("park");
+      end
+    end
+  endtask
+
+  // a resume in the cycle of a merge or a page check on its index
+  task automatic test_resume_race();
+    longint unsigned squash_expected = 0;
+    logic [31:0] squash_start;
+    logic [1:0] response;
+    make_pages(4, 16);
+    measure_latency(8);
+    host_auto = 0;
+    axil_read(REG_SQUASHED_BEATS, squash_start, response);
+    for (int kind = 0; kind < 3; kind++)
+      for (int d = -4; d <= 4; d++) begin
+        logic [35:0] page = fresh_page();
+        int first_stream_of = $urandom_range(0, stream_count / 2 - 1);
+        int second_stream = stream_count / 2 + $urandom_range(0, stream_count / 2 - 1);
+        longint unsigned a;
+        longint unsigned b;
+        longint records_before;
+        int index;
+        longint planned;
+        host_auto = 0;
+        wait_idle(2000, "resume race");
+        records_before = records_taken_total;
+        a = requests.push(first_stream_of, 1, kind == 1, page, 1, -1, 0);
+        wait_records(records_before + 1, 200);
+        index = entry_of_page(page);
+        planned = cyc + 12;
+        if (kind < 2) begin
+          // merge in the resume cycle
+          b = requests.push(second_stream, 1, kind == 1, page, 1, $urandom_range(0, 3), planned);
+          host_schedule(resume_command(index, page), planned + d + 1 - reference.resume_delay, 1);
+
+          // the first beat then meets the new entry at its page check
+          if (d <= 0)
+            squash_expected++;
+        end else begin
+          // page check in the resume cycle
+          longint check = planned + replay_latency - 3;
+          b = requests.push(second_stream, 0, 0, page, 1, $urandom_range(0, 3), planned);
+          host_schedule(resume_command(index, page), check + d - reference.resume_delay, 1);
+          if (d > 0)
+            squash_expected++;
+        end
+        host_auto = 1;
+        wait_replayed(b, 600);
+        if (park_cycle_of[b] != planned)
+          fail($sformatf("resume race: beat parked in cycle %0d, planned %0d", park_cycle_of[b], planned));
+        if (kind == 2) begin
+          longint latency = replay_cycle_of[b] - park_cycle_of[b];
+          if (d <= 0 && latency != replay_latency)
+            fail($sformatf("resume race: resume acting %0d cycles from the page check, the beat of stream %0d took %0d cycles, expected %0d (not held back)",
+                           d, second_stream, latency, replay_latency));
+          if (d > 0 && latency <= replay_latency)
+            fail($sformatf("resume race: resume acting %0d cycles after the page check, the beat of stream %0d was not held back (%0d cycles)",
+                           d, second_stream, latency));
+        end
+        wait_idle(2000, "resume race");
+        $display("cycle %0d: %s, resume acting %0d cycles after the %s: %0d records",
+                 cyc, kind == 0 ? "load merge" : kind == 1 ? "store merge" : "page check", d,
+                 kind < 2 ? "merge" : "check", records_taken_total - records_before);
+      end
+    begin
+      logic [31:0] squash_end;
+      axil_read(REG_SQUASHED_BEATS, squash_end, response);
+      if (squash_end - squash_start != squash_expected)
+        fail($sformatf("SQUASHED_BEATS rose by %0d over the page check races, expected %0d",
+                       squash_end - squash_start, squash_expected));
+    end
+    min_replays = 50;
+    min_records = 30;
+    min_accesses = 10;
+  endtask
+
+  // drain streams while diverted beats are in flight or held by a stall
+  task automatic test_parked_rule();
+    logic [35:0] held_pages [$];
+    make_pages(4, 16);
+    measure_latency(8);
+
+    // hits decided by the translation model around the last replay of a stream
+    for (int d = 0; d <= replay_latency + 4; d++)
+      for (int spacing = 1; spacing <= 2; spacing++) begin
+        int stream = $urandom_range(0, stream_count - 1);
+        longint planned;
+        wait_idle(2000, "parked rule");
+        planned = cyc + 3;
+        void'(requests.push(stream, 0, 0, clean_pages[0], 1, $urandom_range(0, 3), planned));
+        for (int k = 0; k < 4; k++)
+          void'(requests.push(stream, 0, 0, clean_pages[1], 0, -1, planned + d + spacing * k));
+        wait_idle(2000, "parked rule");
+      end
+    $display("cycle %0d: hits around the last replay done, %0d sent east directly", cyc, direct_requests);
+
+    // a beat held by a fault table stall while the stream's last beat leaves
+    host_auto = 0;
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      held_pages.push_back(fresh_page());
+      void'(requests.push(k, 1, 0, held_pages[k], 1, -1, 0));
+    end
+    wait_records(TABLE_ENTRIES, 500);
+    for (int d = 0; d <= replay_latency + 4; d++)
+      for (int skid = 0; skid < 2; skid++) begin
+        int stream = 16 + $urandom_range(0, 15);
+        logic [35:0] page = fresh_page();
+        longint planned;
+        wait_idle_parks(2000);
+        wait_cycles(replay_latency + 4);
+        planned = cyc + 3;
+        void'(requests.push(stream, 0, 0, clean_pages[0], 1, 1, planned));
+        void'(requests.push(32 + d % 16, 1, 0, page, 1, 0, planned + d));
+        void'(requests.push(stream, 0, 0, clean_pages[1], 1, skid ? 0 : 1, planned + d + skid));
+        for (int k = 0; k < 6; k++)
+          void'(requests.push(stream, 0, 0, clean_pages[2], 0, -1, planned + d + 1 + k));
+        wait_cycles(d + 20);
+        host_schedule(resume_command(entry_of_page(held_pages[0]), held_pages[0]), cyc + 1, 0);
+        void'(held_pages.pop_front());
+        held_pages.push_back(page);
+        wait_idle_parks(2000);
+      end
+    foreach (held_pages[k])
+      host_schedule(resume_command(entry_of_page(held_pages[k]), held_pages[k]), cyc + 2 + 4 * k, 0);
+    host_auto = 1;
+    wait_idle(4000, "parked rule");
+    $display("cycle %0d: stalled appends around the last replay done, %0d sent east directly", cyc, direct_requests);
+    min_replays = 150;
+    min_records = 30;
+    min_accesses = 10;
+  endtask
+
+  // access in both phases after each reset, and the phase check
+  task automatic test_phase();
+    logic release_phase;
+    logic [31:0] data;
+    logic [1:0] response;
+    make_pages(6, 16);
+    active_streams = stream_count < 48 ? stream_count : 48;
+    request_permille = 500;
+    miss_permille = 100;
+    generate_on = 1;
+    for (int kind = 0; kind < 3; kind++)
+      for (int variant = 0; variant < 2; variant++) begin
+        int value = $urandom_range(0, 15);
+        wait_cycles($urandom_range(20, 40));
+        while (nxt_half_rate_phase !== variant[0])
+          wait_cycles(1);
+        reset_pulse(kind != 1, kind != 0, 8);
+        release_phase = nxt_half_rate_phase;
+        expect_read(REG_CONTROL, 32'(endpoint_now), 32'hf, "CONTROL after a reset");
+        expect_read(REG_ID, 32'h46524501, '1, "ID after a reset");
+        write_control(value);
+        expect_read(REG_CONTROL, 32'(value), 32'hf, "CONTROL");
+        $display("cycle %0d: %s reset, half_rate_phase %0d in the cycle of release, accesses done", cyc,
+                 kind == 0 ? "core" : kind == 1 ? "axil" : "both", release_phase);
+      end
+    generate_on = 0;
+    wait_idle(3000, "phase");
+    expect_read(REG_STATUS, 0, 32'h1, "STATUS.phase_error before any phase fault");
+
+    // two equal samples set phase_error
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      while (half_rate_phase !== polarity[0])
+        wait_cycles(1);
+      phase_glitch = 1;
+      wait_cycles(1);
+      phase_glitch = 0;
+      wait_cycles(8);
+      expect_read(REG_STATUS, 1, 32'h1, "STATUS.phase_error after two equal samples");
+      axil_write(REG_STATUS, 32'h0, 4'hf, response);
+      expect_read(REG_STATUS, 1, 32'h1, "STATUS.phase_error after writing 0");
+      axil_write(REG_STATUS, 32'h1, 4'hf, response);
+      if (response !== 2'b00)
+        fail($sformatf("axil: write of STATUS gave resp %0d", response));
+      expect_read(REG_STATUS, 0, 32'h1, "STATUS.phase_error after writing 1");
+      $display("cycle %0d: phase fault with half_rate_phase held at %0d set and cleared", cyc, polarity);
+    end
+
+    // a core reset clears it
+    phase_glitch = 1;
+    wait_cycles(1);
+    phase_glitch = 0;
+    wait_cycles(8);
+    expect_read(REG_STATUS, 1, 32'h1, "STATUS.phase_error after two equal samples");
+    reset_pulse(1, 0, 8);
+    expect_read(REG_STATUS, 0, 32'h1, "STATUS.phase_error after a core reset");
+    generate_on = 1;
+    wait_cycles(300);
+    min_replays = 300;
+    min_records = 5;
+    min_accesses = 30;
+  endtask
+
+  initial begin
+    reference = new();
+    requests = new();
+    errors = 0;
+    finished = 0;
+    cyc = 0;
+    last_progress = 0;
+    cycle_limit = 400000;
+    checks_on = 0;
+    axil_checks_on = 0;
+    core_fall = -10;
+    core_rise = -2000;
+    core_pin_low = 1;
+    axil_fall = -10;
+    axil_rise = -2000;
+    axil_pin_low = 1;
+    axil_edges_since_fall = 0;
+    axil_edges_since_rise = 0;
+    core_axil_edges = 0;
+    phase_glitch = 0;
+    hrp_previous = 0;
+    direct_requests = 0;
+    park_transfers = 0;
+    replay_transfers = 0;
+    records_taken_total = 0;
+    resumes_sent = 0;
+    bogus_sent = 0;
+    resume_offered = 0;
+    last_resume_offer = -100;
+    park_ready_low_recent = 0;
+    park_ready_low_run = 0;
+    park_ready_low_cycles = 0;
+    unexplained_stall_cycles = 0;
+    blocked_seen_since = -1;
+    axil_next_id = 0;
+    axil_active_valid = 0;
+    axil_abort_id = -1;
+    axil_accesses = 0;
+    endpoint_now = 0;
+    phase_error_expected = 0;
+    phase_error_settle = 0;
+    record_held = 0;
+    record_new = 1;
+    min_replays = 1;
+    min_records = 0;
+    min_accesses = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      offer_valid[p] = 0;
+      nxt_park_valid[p] = 0;
+      nxt_park_beat[p] = '0;
+    end
+    for (int s = 0; s < stream_count; s++) begin
+      offers_of_stream[s] = 0;
+      transfers_now[s] = 0;
+      transfers_before[s] = 0;
+    end
+    for (int k = 0; k < 3; k++)
+      expected_parked[k] = '0;
+    replay_held[0] = 0;
+    replay_held[1] = 0;
+    parked_seen = '0;
+    parked_dut = '0;
+    endpoint_set(0, 0);
+    nxt_rst_n = 0;
+    nxt_rst_axil_n = 0;
+    nxt_half_rate_phase = 0;
+    nxt_replay_ready[0] = 0;
+    nxt_replay_ready[1] = 0;
+    nxt_fault_ready = 0;
+    nxt_resume_valid = 0;
+    nxt_resume_cmd = '0;
+    nxt_axil_awvalid = 0;
+    nxt_axil_awaddr = '0;
+    nxt_axil_wvalid = 0;
+    nxt_axil_wdata = '0;
+    nxt_axil_wstrb = '0;
+    nxt_axil_bready = 0;
+    nxt_axil_arvalid = 0;
+    nxt_axil_araddr = '0;
+    nxt_axil_rready = 0;
+    rst_n = 0;
+    rst_axil_n = 0;
+    half_rate_phase = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      park_valid[p] = 0;
+      park_beat[p] = '0;
+    end
+    replay_ready[0] = 0;
+    replay_ready[1] = 0;
+    fault_ready = 0;
+    resume_valid = 0;
+    resume_cmd = '0;
+    axil_awvalid = 0;
+    axil_awaddr = '0;
+    axil_wvalid = 0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_bready = 0;
+    axil_arvalid = 0;
+    axil_araddr = '0;
+    axil_rready = 0;
+    scan_en = 0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    reference.trace = $test$plusargs("trace");
+    void'($value$plusargs("resume_delay=%d", reference.resume_delay));
+    set_traffic_defaults();
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    power_on();
+    check_registers("power-on");
+    check_access_rules();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "reset_core": test_resets(1, 0);
+      "reset_axil": test_resets(0, 1);
+      "reset_both": test_resets(1, 1);
+      "late_append": test_late_append();
+      "stall": test_stall();
+      "resume_race": test_resume_race();
+      "parked_rule": test_parked_rule();
+      "phase": test_phase();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        abort_run("unknown test");
+      end
+    endcase
+    end_test(test_name);
+  end
+
+endmodule
