@@ -20,7 +20,7 @@ Parameter
 =========  =======  ==========================================================
 Name       Default  Meaning
 =========  =======  ==========================================================
-STREAMS    64       Ordering streams, a multiple of 16 from 32 to 128
+STREAMS    32       Ordering streams, a multiple of 16 from 32 to 128
 =========  =======  ==========================================================
 
 Ports
@@ -139,10 +139,13 @@ one new page in one cycle open one entry (or one load and one store entry):
 the oldest beat opens it and the rest merge. A beat with `miss` = 0 does not
 touch the table.
 
-The block can stop taking beats. A beat cannot park while it needs a new table
-entry and all 16 are in use, while no buffer bank that is not being read holds
-a free entry, or while the order link queue of the bank that holds its
-stream's last entry is full. The beat that cannot park and every younger beat
+The block can stop taking beats, and it decides this from the state held at
+the start of the cycle, so it stops a little early. Counted among the waiting
+beats in port order, the k-th miss cannot park while fewer than k table
+entries are free, even if it would merge, and the k-th beat cannot park while
+fewer than k buffer banks that are not being read hold a free entry. No beat
+parks while the order link queue of any bank has fewer than four free places.
+The beat that cannot park and every younger beat
 wait, and `ready` falls on all four ports on the next cycle. Because `ready`
 is registered, each port can take one more beat in the cycle in which the
 stall is found, and this beat waits too. Older beats of that cycle park. No beat is ever lost or reordered by a stall. The four readies fall together,
@@ -186,8 +189,8 @@ entry holds the page, the beat is held back and its stream stops on that
 entry, and other streams keep flowing. The lowest such index is used. Beats of
 one stream never overtake each other across the two ports: a stream stays on
 the port of its last beat until that beat has been taken. Streams are served
-round-robin. One stream alone replays one beat every six cycles, so the two
-ports need at least twelve released streams to send two beats a cycle.
+round-robin. One stream alone replays one beat every seven cycles, so the two
+ports need at least fourteen released streams to send two beats a cycle.
 
 Replay latency, from the block's grant to the beat at the replay port, is
 seven cycles for every bank when the port is free.

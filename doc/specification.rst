@@ -37,10 +37,10 @@ Park ports                    4, 320 bits (256 data, 64 header)
 Replay ports                  2, 320 bits
 Buffer                        2,048 entries in 8 banks of 256
 Entry number                  11 bits, bank in 10:8, index in 7:0
-Ordering streams              STREAMS, planned 64, 32 to 128
+Ordering streams              STREAMS, 32 by default, 32 to 128
 Fault table                   16 entries
 Link write queue              8 per bank
-Grants in flight              at most 10 (2 a cycle over stages 0 to 4)
+Grants in flight              at most 12 (2 a cycle over stages 0 to 5)
 Egress storage and credits    10 per replay port (8-slot FIFO, 2 port registers)
 ============================  ============================================
 
@@ -95,15 +95,19 @@ A3     falling-edge launch register; payload and header     bank channel
 
 The A1 decision treats the four ports as one pipe in port order. It is
 computed for all waiting beats at once, as if every older beat parks, and the
-first beat that cannot park stops itself and every younger beat. A beat cannot
-park when
+first beat that cannot park stops itself and every younger beat. The stall is
+decided from registered conditions only, so the table lookup, the tail lookup
+and the link targets of the cycle do not feed it, and it is conservative. A
+beat cannot park when
 
-* it is a miss that needs a new fault table entry and no entry is free,
-* fewer banks are eligible than beats that need one (a bank is eligible when
-  it holds a free entry, is not read at the edge that ends A3, and was not
-  picked by an older port in the same cycle), or
-* it chains behind a tail whose bank has fewer link queue credits than the
-  link writes sent to it this cycle, its own included.
+* it is the k-th miss among the eligible beats in port order and fewer than k
+  fault table entries are free, whether or not it would merge (the free count
+  is registered with each edge's opens and frees),
+* it is the k-th eligible beat and fewer than k banks are eligible (a bank is
+  eligible when its reserved entry is valid and the bank is not in the grant
+  register, whose read is at the edge that ends A3), or
+* any bank has fewer than four link queue credits once the link writes still
+  in the A1 register are taken off.
 
 Each port has an ingress register and a skid register. `ready` is registered:
 it is high in the next cycle only if no beat is held and the port's skid
@@ -169,10 +173,13 @@ parked into s. A beat that chains behind an existing entry e queues the link
 write `link[e] = new entry` into the link queue of e's bank. If e is in the
 in-flight grant table (described under Replay), the new entry is also written
 into e's `next` field. A beat into an empty stream sets `head`. If it is a
-miss, the stream starts stopped on the beat's table index; otherwise it is
-released. A miss that chains in cycle 4 behind an entry that passes its page
-check in that cycle finds the stream released, and is caught at its own page
-check instead.
+miss, the stream starts stopped on the beat's table index, and otherwise it is
+released. The stop is written at the end of A1 from the miss bit, and the
+index one cycle later from the lookup that the fault reporter registers at the
+end of A1. The stream cannot be picked in between because it is already
+stopped. A miss that chains in cycle 5 behind an entry that passes its page
+check finds the stream released, and is caught at its own page check
+instead.
 
 `parked[s]` is registered. It is loaded with the OR of
 
@@ -199,9 +206,10 @@ Cycle  Step                                                 Place
        SRAM read at the end of cycle 2
 3      SRAM outputs to the gather register and to the       spine
        walker register
-4      page check at the walker; gather register            west band,
-                                                            spine east
-5      squash bit crosses east; squash stage register;      east band
+4      page check at the walker, result registered;         west band,
+       gather register                                      spine east
+5      head move, stop and busy clear at the tracker;       west band,
+       squash bit crosses east; squash stage register;      east band
        egress FIFO write at the end of cycle 5
 6      egress FIFO                                          east band
 7      replay port register: the beat is at the port        east edge
@@ -218,7 +226,10 @@ writes always fit in eight banks while the free banks hold entries.
 The pick is round-robin over streams that are released, have a valid head and
 are not busy. Grant slot 0 feeds replay port 0 and slot 1 replay port 1. A
 stream with `outstanding` not zero may only be picked for its `port`. The two slots take turns at priority from cycle to cycle, and the other slot
-may not pick the leader's stream or bank. Each slot has its own round-robin
+may not pick the leader's stream or bank. The other slot searches once for
+each bank in parallel with the leader's search, skipping the streams whose
+head is in that bank, and the leader's bank selects the result. Eligibility
+comes from the tracker's registers only. Each slot has its own round-robin
 pointer, which moves to the stream after the one it picked. A port's credit is
 available when its counter is not zero, or when a registered accept or the
 squash register returns one in that cycle. A grant sets `busy` and increments
@@ -228,23 +239,25 @@ A grant reads the payload, header and link of the head entry. The link word
 and the header page come back to the walker register at the end of cycle 3.
 The walker register and the page check are in the fault reporter, beside the
 table. In cycle 4 the page check compares the page with every valid fault
-table entry not freed in this cycle. If one matches, the beat is squashed, the
-stream stops on the lowest matching index, `head` stays on the entry and
-`outstanding` is decremented. Otherwise the entry is freed and the head moves
-on: the stream is empty if the entry is the tail and no park chains behind it
-in this cycle; else the new head is the park's new entry if it chains behind
-the entry in this cycle, else the `next` field if set, else the link read. In
-both cases `busy` clears, and the stream can be picked again in cycle 5, so
-one stream alone replays one beat every six cycles. The squash bit is
-registered at edge 5 and reaches the egress in cycle 5.
+table entry not freed in this cycle. The squash bit, the lowest matching index
+and the link read are registered at edge 5, with one copy of the squash bit
+for the egress and one for the west band, and the tracker acts on them in
+cycle 5. A squashed beat's stream stops on the index, `head` stays on the
+entry and `outstanding` is decremented. Otherwise the entry is freed and the
+head moves on. The stream is empty if the entry was the tail at the check and
+nothing has chained behind it since. Else the new head is the park's new entry
+if it chains behind the entry in cycle 5, else the `next` field if set, else
+the link read. In both cases `busy` clears at edge 6, and the stream can be
+picked again in cycle 6, so one stream alone replays one beat every seven
+cycles. The squash register reaches the egress in cycle 5.
 
-The grant pipeline of the arbiter is the in-flight grant table, stages 0 to 4,
+The grant pipeline of the arbiter is the in-flight grant table, stages 0 to 5,
 two slots a stage, each with stream, entry, `next_valid` and `next`. A link for an
 entry granted in cycle 0 that was queued by a park whose A1 was cycle 0 or
 earlier reaches the bank's queue at edge 2 at the latest, so it is in the link
 SRAM or in the queue when the read is launched in cycle 2, and the read takes
 it through the bypass. A park whose A1 is in cycles 0 to 4 and that chains
-behind the granted entry also writes the `next` field, and one in cycle 4 is
+behind the granted entry also writes the `next` field, and one in cycle 5 is
 settled inside the tail loop.
 
 Links
@@ -262,9 +275,11 @@ cycle and stays visible to the bypass, because a 1R1W macro gives no defined
 read data while the same word is written. The project's model of
 `fakeregfile_128x64` returns an unknown word on such a collision.
 
-The park unit keeps 8 credits per bank for the link queues, takes one for
-each link write it sends and gets one back, a cycle late, for each write the
-bank sends to its SRAM. The bypass compares the queue as it stands during
+The park unit keeps 8 credits per bank for the link queues. Its counter takes
+one for each link write in the A1 register, a cycle after the write was sent,
+and gets one back, a cycle late, for each write the bank sends to its SRAM.
+The A1 decision subtracts the writes still in the A1 register from the
+counter. The bypass compares the queue as it stands during
 cycle 2; a write pushed at the edge that ends cycle 2 is not seen, and need
 not be, because its park also wrote the `next` field. A link word that was
 never written reads as unknown and is never used, since the page check takes
@@ -363,16 +378,18 @@ All signals below are in the core domain. `reset` is `core_reset` and
 
 Ingress to park unit (per port p):
 
-======================  ====  ======================================================
-Signal                  Bits  Meaning
-======================  ====  ======================================================
-head_valid              1     ingress register holds a beat
-head_beat               320   that beat
-skid_valid              1     skid register holds a beat
-skid_stream             7     stream field of that beat
-head_take               1     (in) the head parks in this cycle
-ready_allow             1     (in) no beat will be held in the next cycle
-======================  ====  ======================================================
+======================  =======  ======================================================
+Signal                  Bits     Meaning
+======================  =======  ======================================================
+head_valid              1        ingress register holds a beat
+head_beat               320      that beat
+head_stream_select      STREAMS  that beat's stream, one-hot, modulo STREAMS
+head_stream_number      7        that beat's stream, modulo STREAMS
+skid_valid              1        skid register holds a beat
+skid_stream_select      STREAMS  skid beat's stream, one-hot, modulo STREAMS
+head_take               1        (in) the head parks in this cycle
+ready_allow             1        (in) no beat will be held in the next cycle
+======================  =======  ======================================================
 
 Park unit (A1 register, valid in A2) to every station:
 

@@ -10,17 +10,17 @@ module fre_fault_reporter (
   input [143:0] head_page,
   input [3:0] a1_eligible,
   input [3:0] park_take,
-  output [3:0] table_ok,
-  output [15:0] fault_index,
+  output reg [3:0] table_room,
+  output reg [15:0] fault_index,
 
   input [5:0] walk_bank,
   input [287:0] read_page,
   input [87:0] read_link,
   input [1:0] check_valid,
-  output [1:0] check_squash,
-  output [7:0] check_stop_index,
-  output [21:0] check_link,
   output reg [1:0] squash,
+  output reg [1:0] result_squash,
+  output reg [7:0] result_stop_index,
+  output reg [21:0] result_link,
 
   output reg fault_valid,
   input fault_ready,
@@ -114,7 +114,6 @@ module fre_fault_reporter (
   reg [1:0] alloc_rank [0:3];
   reg [15:0] new_slot [0:3];
   reg [15:0] candidates [0:3];
-  reg [3:0] allowed;
 
   always @* begin : allocate
     integer p;
@@ -125,7 +124,6 @@ module fre_fault_reporter (
         alloc_rank[p] = alloc_rank[p] + {1'b0, new_needed[q]};
       end
       new_slot[p] = free_slot[alloc_rank[p]];
-      allowed[p] = !new_needed[p] || new_slot[p] != 16'd0;
       candidates[p] = table_match[p];
       if (new_needed[p])
         candidates[p] = new_slot[p];
@@ -136,14 +134,13 @@ module fre_fault_reporter (
     end
   end
 
-  assign table_ok = allowed;
-
-  genvar gp;
-  generate
-    for (gp = 0; gp < 4; gp = gp + 1) begin : g_index
-      assign fault_index[gp*4 +: 4] = encode16(lowest16(candidates[gp]));
+  // the stop index of a miss is written by the tracker a cycle after its park
+  always @(posedge clk) begin : index_register
+    integer p;
+    for (p = 0; p < 4; p = p + 1) begin
+      fault_index[p*4 +: 4] <= encode16(lowest16(candidates[p]));
     end
-  endgenerate
+  end
 
   // table update
   reg [15:0] alloc_mask [0:3];
@@ -153,6 +150,29 @@ module fre_fault_reporter (
     integer p;
     for (p = 0; p < 4; p = p + 1) begin
       alloc_mask[p] = (park_take[p] && new_needed[p]) ? new_slot[p] : 16'd0;
+    end
+  end
+
+  // free entries after this edge's opens and frees
+  reg [15:0] opened_any;
+  reg [4:0] free_next;
+
+  always @* begin : room
+    integer i;
+    opened_any = alloc_mask[0] | alloc_mask[1] | alloc_mask[2] | alloc_mask[3];
+    free_next = 5'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      free_next = free_next + {4'd0, !opened_any[i] && !entry_live[i]};
+    end
+  end
+
+  always @(posedge clk) begin : room_register
+    integer k;
+    for (k = 0; k < 4; k = k + 1) begin
+      if (reset)
+        table_room[k] <= 1'b1;
+      else
+        table_room[k] <= free_next > k[4:0];
     end
   end
 
@@ -274,8 +294,6 @@ module fre_fault_reporter (
     end
   end
 
-  assign check_link = walk_link;
-
   // page check
   reg [15:0] check_match [0:1];
 
@@ -289,16 +307,23 @@ module fre_fault_reporter (
     end
   end
 
+  wire [1:0] check_squash;
+
   assign check_squash[0] = check_valid[0] && check_match[0] != 16'd0;
   assign check_squash[1] = check_valid[1] && check_match[1] != 16'd0;
-  assign check_stop_index[3:0] = encode16(lowest16(check_match[0]));
-  assign check_stop_index[7:4] = encode16(lowest16(check_match[1]));
 
+  // The result is registered and acts in cycle 5. The egress and the west band get copies of their own,
+  // so that neither pulls the other's register across the die.
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       squash <= 2'd0;
-    else
+      result_squash <= 2'd0;
+    end else begin
       squash <= check_squash;
+      result_squash <= check_squash;
+    end
+    result_stop_index <= {encode16(lowest16(check_match[1])), encode16(lowest16(check_match[0]))};
+    result_link <= walk_link;
   end
 
   // record selection

@@ -5,10 +5,11 @@ module fre_order_tracker #(
   input reset,
 
   input [3:0] head_valid,
-  input [27:0] head_stream,
+  input [4*STREAMS-1:0] head_stream_select,
+  input [27:0] head_stream_number,
   input [3:0] head_miss,
   input [3:0] skid_valid,
-  input [27:0] skid_stream,
+  input [4*STREAMS-1:0] skid_stream_select,
 
   input [3:0] a1_eligible,
   output [3:0] chain_tail,
@@ -21,17 +22,18 @@ module fre_order_tracker #(
   input resume_applied,
   input [3:0] resume_index,
 
-  input [1:0] pick_valid,
-  input [13:0] pick_stream,
+  input [2*STREAMS-1:0] pick_select,
 
   input [1:0] check_valid,
   input [13:0] check_stream,
   input [21:0] check_entry,
-  input [1:0] check_next_valid,
-  input [21:0] check_next,
-  input [21:0] check_link,
-  input [1:0] check_squash,
-  input [7:0] check_stop_index,
+
+  input [21:0] result_entry,
+  input [1:0] result_next_valid,
+  input [21:0] result_next,
+  input [21:0] result_link,
+  input [1:0] result_squash,
+  input [7:0] result_stop_index,
 
   input [1:0] accept_valid,
   input [13:0] accept_stream,
@@ -66,42 +68,33 @@ module fre_order_tracker #(
   reg [STREAMS-1:0] busy;
   reg [4*STREAMS-1:0] outstanding;
   reg [STREAMS-1:0] replay_port;
+  reg [STREAMS-1:0] stop_pending;
+  reg [STREAMS-1:0] granted;
+  reg [2*STREAMS-1:0] stop_port;
 
-  // streams of the four ports
+  // streams of the four ports, decoded at the ingress
   reg [6:0] port_stream [0:3];
-  reg [6:0] skid_id [0:3];
-  reg [6:0] accept_id [0:1];
+  reg [STREAMS-1:0] port_select [0:3];
+  reg [STREAMS-1:0] skid_select [0:3];
 
-  always @* begin : stream_ids
+  always @* begin : port_streams
     integer p;
-    integer g;
     for (p = 0; p < 4; p = p + 1) begin
-      port_stream[p] = stream_of(head_stream[p*7 +: 7]);
-      skid_id[p] = stream_of(skid_stream[p*7 +: 7]);
-    end
-    for (g = 0; g < 2; g = g + 1) begin
-      accept_id[g] = stream_of(accept_stream[g*7 +: 7]);
+      port_stream[p] = head_stream_number[p*7 +: 7];
+      port_select[p] = head_stream_select[p*STREAMS +: STREAMS];
+      skid_select[p] = skid_stream_select[p*STREAMS +: STREAMS] & {STREAMS{skid_valid[p]}};
     end
   end
 
-  // stream decoders
-  reg [STREAMS-1:0] port_select [0:3];
-  reg [STREAMS-1:0] skid_select [0:3];
-  reg [STREAMS-1:0] check_select [0:1];
-  reg [STREAMS-1:0] pick_select [0:1];
+  // accepted streams
+  reg [6:0] accept_id [0:1];
   reg [STREAMS-1:0] accept_select;
 
-  always @* begin : decoders
-    integer p;
+  always @* begin : accepts
     integer g;
-    for (p = 0; p < 4; p = p + 1) begin
-      port_select[p] = {{(STREAMS-1){1'b0}}, 1'b1} << port_stream[p];
-      skid_select[p] = {{(STREAMS-1){1'b0}}, skid_valid[p]} << skid_id[p];
-    end
     accept_select = {STREAMS{1'b0}};
     for (g = 0; g < 2; g = g + 1) begin
-      check_select[g] = {{(STREAMS-1){1'b0}}, check_valid[g]} << check_stream[g*7 +: 7];
-      pick_select[g] = {{(STREAMS-1){1'b0}}, pick_valid[g]} << pick_stream[g*7 +: 7];
+      accept_id[g] = stream_of(accept_stream[g*7 +: 7]);
       accept_select = accept_select | ({{(STREAMS-1){1'b0}}, accept_valid[g]} << accept_id[g]);
     end
   end
@@ -173,7 +166,7 @@ module fre_order_tracker #(
     end
   end
 
-  // stops written as released when this cycle's resume frees their entry
+  // stops written in this cycle on the entry freed by this cycle's resume are written as released
   reg [3:0] start_released;
   reg [1:0] squash_released;
 
@@ -184,16 +177,30 @@ module fre_order_tracker #(
       start_released[p] = resume_applied && fault_index[p*4 +: 4] == resume_index;
     end
     for (g = 0; g < 2; g = g + 1) begin
-      squash_released[g] = resume_applied && check_stop_index[g*4 +: 4] == resume_index;
+      squash_released[g] = resume_applied && result_stop_index[g*4 +: 4] == resume_index;
     end
   end
 
-  // page check result
+  // page check of cycle 4, registered for the head move in cycle 5
+  reg [STREAMS-1:0] result_select [0:1];
+  reg [1:0] result_tail;
+
+  always @(posedge clk) begin : check_register
+    integer g;
+    for (g = 0; g < 2; g = g + 1) begin
+      if (reset)
+        result_select[g] <= {STREAMS{1'b0}};
+      else
+        result_select[g] <= {{(STREAMS-1){1'b0}}, check_valid[g]} << check_stream[g*7 +: 7];
+      result_tail[g] <= select_entry({{(STREAMS-1){1'b0}}, 1'b1} << check_stream[g*7 +: 7], tail) == check_entry[g*11 +: 11];
+    end
+  end
+
+  // head move of a passed entry
   reg [1:0] settle;
   reg [10:0] settle_entry [0:1];
   reg [10:0] next_head [0:1];
   reg [1:0] stays_live;
-  reg [10:0] check_tail [0:1];
 
   always @* begin : head_move
     integer g;
@@ -202,19 +209,20 @@ module fre_order_tracker #(
       settle[g] = 1'b0;
       settle_entry[g] = 11'd0;
       for (p = 0; p < 4; p = p + 1) begin
-        if (park_take[p] && chain_to_tail[p] && {1'b0, port_stream[p]} == {1'b0, check_stream[g*7 +: 7]} && port_tail[p] == check_entry[g*11 +: 11]) begin
+        if (park_take[p] && chain_to_tail[p] && port_tail[p] == result_entry[g*11 +: 11]) begin
           settle[g] = 1'b1;
           settle_entry[g] = park_entry[p*11 +: 11];
         end
       end
-      check_tail[g] = select_entry(check_select[g], tail);
       if (settle[g])
         next_head[g] = settle_entry[g];
-      else if (check_next_valid[g])
-        next_head[g] = check_next[g*11 +: 11];
+      else if (result_next_valid[g])
+        next_head[g] = result_next[g*11 +: 11];
       else
-        next_head[g] = check_link[g*11 +: 11];
-      stays_live[g] = settle[g] || check_tail[g] != check_entry[g*11 +: 11];
+        next_head[g] = result_link[g*11 +: 11];
+
+      // the entry is still the tail when it was at the check and nothing has chained behind it since
+      stays_live[g] = settle[g] || result_next_valid[g] || !result_tail[g];
     end
   end
 
@@ -237,7 +245,7 @@ module fre_order_tracker #(
       reg starts;
       reg [10:0] start_entry;
       reg start_stop;
-      reg [3:0] start_index;
+      reg [1:0] start_port;
       reg ends;
       reg [10:0] end_entry;
       reg [1:0] check_hit;
@@ -249,7 +257,7 @@ module fre_order_tracker #(
         starts = 1'b0;
         start_entry = 11'd0;
         start_stop = 1'b0;
-        start_index = 4'd0;
+        start_port = 2'd0;
         ends = 1'b0;
         end_entry = 11'd0;
         for (p = 0; p < 4; p = p + 1) begin
@@ -257,8 +265,8 @@ module fre_order_tracker #(
           if (port_hit[p] && park_take[p] && starts_stream[p]) begin
             starts = 1'b1;
             start_entry = park_entry[p*11 +: 11];
-            start_stop = head_miss[p] && !start_released[p];
-            start_index = fault_index[p*4 +: 4];
+            start_stop = head_miss[p];
+            start_port = p[1:0];
           end
           if (port_hit[p] && last_of_stream[p]) begin
             ends = 1'b1;
@@ -266,23 +274,29 @@ module fre_order_tracker #(
           end
         end
         for (g = 0; g < 2; g = g + 1) begin
-          check_hit[g] = check_select[g][gs];
-          pick_hit[g] = pick_select[g][gs];
+          check_hit[g] = result_select[g][gs];
+          pick_hit[g] = pick_select[g*STREAMS + gs];
         end
       end
 
-      wire squashed = (check_hit[0] && check_squash[0]) || (check_hit[1] && check_squash[1]);
-      wire passed = (check_hit[0] && !check_squash[0]) || (check_hit[1] && !check_squash[1]);
+      wire squashed = (check_hit[0] && result_squash[0]) || (check_hit[1] && result_squash[1]);
+      wire passed = (check_hit[0] && !result_squash[0]) || (check_hit[1] && !result_squash[1]);
       wire check_slot = check_hit[1];
-      wire [3:0] squash_index = check_slot ? check_stop_index[7:4] : check_stop_index[3:0];
+      wire [3:0] squash_index = check_slot ? result_stop_index[7:4] : result_stop_index[3:0];
       wire squash_stop = !squash_released[check_slot];
+
+      wire [1:0] pending_port = stop_port[gs*2 +: 2];
+      wire [3:0] pending_index = fault_index[pending_port*4 +: 4];
+      wire pending_stop = !start_released[pending_port];
 
       wire [3:0] count = outstanding[gs*4 +: 4];
       wire picked = pick_hit != 2'd0;
       wire accepted = accept_select[gs];
 
-      // a stream has beats on one replay port only, so at most one accept a cycle
-      wire [3:0] count_next = count + {3'd0, picked} - {3'd0, squashed} - {3'd0, accepted};
+      // The count takes a grant a cycle after its pick, from a register. The stream is busy until
+      // its page check has acted, so it cannot be picked on the count in between.
+      wire [3:0] count_left = count - {3'd0, squashed} - {3'd0, accepted};
+      wire [3:0] count_next = granted[gs] ? count_left + 4'd1 : count_left;
       wire live_next = starts || (passed ? stays_live[check_slot] : head_live[gs]);
 
       always @(posedge clk) begin
@@ -293,10 +307,16 @@ module fre_order_tracker #(
           outstanding[gs*4 +: 4] <= 4'd0;
           replay_port[gs] <= 1'b0;
           parked[gs] <= 1'b0;
+          stop_pending[gs] <= 1'b0;
+          granted[gs] <= 1'b0;
         end else begin
+          granted[gs] <= picked;
           head_live[gs] <= live_next;
           outstanding[gs*4 +: 4] <= count_next;
-          parked[gs] <= live_next || count_next != 4'd0 || port_holds[gs];
+          stop_pending[gs] <= starts && start_stop;
+
+          // a granted stream has a live head, so the grant need not reach this register
+          parked[gs] <= live_next || count_left != 4'd0 || port_holds[gs];
           if (picked) begin
             busy[gs] <= 1'b1;
             replay_port[gs] <= pick_hit[1];
@@ -304,9 +324,11 @@ module fre_order_tracker #(
             busy[gs] <= 1'b0;
           end
 
-          // a stop on the entry freed by this cycle's resume is written as released
+          // a miss stops its new stream at once, and the index follows a cycle later
           if (starts)
             stopped[gs] <= start_stop;
+          else if (stop_pending[gs])
+            stopped[gs] <= pending_stop;
           else if (squashed)
             stopped[gs] <= squash_stop;
           else if (resume_applied && stop_index[gs*4 +: 4] == resume_index)
@@ -317,7 +339,9 @@ module fre_order_tracker #(
       always @(posedge clk) begin
         if (starts) begin
           head[gs*11 +: 11] <= start_entry;
-          stop_index[gs*4 +: 4] <= start_index;
+          stop_port[gs*2 +: 2] <= start_port;
+        end else if (stop_pending[gs]) begin
+          stop_index[gs*4 +: 4] <= pending_index;
         end else if (squashed) begin
           stop_index[gs*4 +: 4] <= squash_index;
         end else if (passed) begin
@@ -340,7 +364,8 @@ module fre_order_tracker #(
           assert (!(check_hit != 2'd0 && !busy[gs]));
           assert (!(busy[gs] && !head_live[gs]));
           assert (!(starts && head_live[gs]));
-          assert ({1'b0, count} + {4'd0, picked} >= {4'd0, squashed} + {4'd0, accepted});
+          assert (!(stop_pending[gs] && (starts || squashed || passed || picked)));
+          assert ({1'b0, count} + {4'd0, granted[gs]} >= {4'd0, squashed} + {4'd0, accepted});
           assert (count <= 4'd10);
         end
       end

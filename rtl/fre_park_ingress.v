@@ -1,4 +1,6 @@
-module fre_park_ingress (
+module fre_park_ingress #(
+  parameter STREAMS = 64
+) (
   input          clk,
   input          reset,
   input          reset_request,
@@ -8,8 +10,10 @@ module fre_park_ingress (
   input  [319:0] park_beat,
   output         head_valid,
   output [319:0] head_beat,
+  output [STREAMS-1:0] head_stream_select,
+  output [6:0]   head_stream_number,
   output         skid_valid,
-  output [6:0]   skid_stream,
+  output [STREAMS-1:0] skid_stream_select,
   input          head_take,
   input          ready_allow
 );
@@ -19,6 +23,25 @@ module fre_park_ingress (
   reg         skid_full;
   reg [319:0] head_register;
   reg [319:0] skid_register;
+  reg [STREAMS-1:0] head_select_register;
+  reg [6:0]   head_number_register;
+  reg [STREAMS-1:0] skid_select_register;
+
+  localparam [7:0] STREAM_COUNT = STREAMS[7:0];
+
+  // stream of the offered beat, modulo STREAMS
+  reg [7:0] port_number;
+
+  always @* begin : port_stream
+    integer k;
+    port_number = {1'b0, park_beat[319:313]};
+    for (k = 0; k < 3; k = k + 1) begin
+      if (port_number >= STREAM_COUNT)
+        port_number = port_number - STREAM_COUNT;
+    end
+  end
+
+  wire [STREAMS-1:0] port_select = {{(STREAMS-1){1'b0}}, 1'b1} << port_number[6:0];
 
   wire transfer = park_valid & ready_register;
 
@@ -64,17 +87,28 @@ module fre_park_ingress (
     .gated_clk   (skid_clock)
   );
 
-  always @(posedge head_clock)
-    head_register <= skid_full ? skid_register : park_beat;
+  // the stream is decoded here so that the park decision gets it from a register
+  reg [6:0] skid_number_register;
 
-  always @(posedge skid_clock)
+  always @(posedge head_clock) begin
+    head_register <= skid_full ? skid_register : park_beat;
+    head_select_register <= skid_full ? skid_select_register : port_select;
+    head_number_register <= skid_full ? skid_number_register : port_number[6:0];
+  end
+
+  always @(posedge skid_clock) begin
     skid_register <= park_beat;
+    skid_select_register <= port_select;
+    skid_number_register <= port_number[6:0];
+  end
 
   assign park_ready = ready_register;
   assign head_valid = head_full;
   assign head_beat = head_register;
+  assign head_stream_select = head_select_register;
+  assign head_stream_number = head_number_register;
   assign skid_valid = skid_full;
-  assign skid_stream = skid_register[319:313];
+  assign skid_stream_select = skid_select_register;
 
   // checks
   always @(posedge clk) begin

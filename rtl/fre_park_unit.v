@@ -10,8 +10,9 @@ module fre_park_unit (
   input [3:0] park_valid,
   input [3:0] park_ready,
 
+  input [3:0] head_miss,
   output [3:0] a1_eligible,
-  input [3:0] table_ok,
+  input [3:0] table_room,
   input [3:0] chain_tail,
   input [15:0] chain_older,
   input [43:0] tail_entry,
@@ -21,9 +22,9 @@ module fre_park_unit (
   input [5:0] grant_bank,
   input [7:0] link_queue_pop,
 
-  input [1:0] check_valid,
-  input [1:0] check_squash,
-  input [21:0] check_entry,
+  input [1:0] result_valid,
+  input [1:0] result_squash,
+  input [21:0] result_entry,
 
   output reg [3:0] park_write_valid,
   output reg [11:0] park_write_bank,
@@ -127,7 +128,9 @@ module fre_park_unit (
     end
   end
 
-  // rank of each port among eligible ports
+  // rank of each port among eligible ports, and of each miss among eligible misses
+  reg [1:0] miss_rank [0:3];
+  reg [3:0] table_ok;
   reg [1:0] port_rank [0:3];
   reg [10:0] port_entry [0:3];
   reg [7:0] port_bank_select [0:3];
@@ -138,9 +141,12 @@ module fre_park_unit (
     integer q;
     for (p = 0; p < 4; p = p + 1) begin
       port_rank[p] = 2'd0;
+      miss_rank[p] = 2'd0;
       for (q = 0; q < p; q = q + 1) begin
         port_rank[p] = port_rank[p] + {1'b0, a1_eligible[q]};
+        miss_rank[p] = miss_rank[p] + {1'b0, a1_eligible[q] && head_miss[q]};
       end
+      table_ok[p] = !head_miss[p] || table_room[miss_rank[p]];
       port_entry[p] = pick_entry[port_rank[p]];
       port_bank_select[p] = pick_bank[port_rank[p]];
       bank_ok[p] = open_count > {2'd0, port_rank[p]};
@@ -176,32 +182,24 @@ module fre_park_unit (
     end
   end
 
-  // link credit check
-  reg [3:0] credit_at_least [0:7];
-  reg [2:0] link_load [0:3];
-  reg [1:0] link_depth [0:3];
-  reg [3:0] link_ok;
+  // link queue room, from the credits and the link writes still in the a1 register
+  reg [7:0] link_room;
+  reg [2:0] link_pending [0:7];
 
   always @* begin : link_check
     integer p;
-    integer q;
     integer b;
-    integer c;
     for (b = 0; b < 8; b = b + 1) begin
-      for (c = 0; c < 4; c = c + 1) begin
-        credit_at_least[b][c] = link_credit[b*4 +: 4] > c[3:0];
+      link_pending[b] = 3'd0;
+      for (p = 0; p < 4; p = p + 1) begin
+        if (link_write_valid[p] && link_write_bank[p*3 +: 3] == b[2:0])
+          link_pending[b] = link_pending[b] + 3'd1;
       end
-    end
-    for (p = 0; p < 4; p = p + 1) begin
-      link_load[p] = 3'd0;
-      for (q = 0; q <= p; q = q + 1) begin
-        if (link_needed[q] && link_bank[q] == link_bank[p])
-          link_load[p] = link_load[p] + 3'd1;
-      end
-      link_depth[p] = link_load[p][1:0] - 2'd1;
-      link_ok[p] = !link_needed[p] || credit_at_least[link_bank[p]][link_depth[p]];
+      link_room[b] = link_credit[b*4 +: 4] >= {1'b0, link_pending[b]} + 4'd4;
     end
   end
+
+  wire links_roomy = &link_room;
 
   // park decision
   reg [3:0] take;
@@ -210,7 +208,7 @@ module fre_park_unit (
   always @* begin : decision
     integer p;
     for (p = 0; p < 4; p = p + 1) begin
-      pass[p] = !a1_eligible[p] || (table_ok[p] && bank_ok[p] && link_ok[p]);
+      pass[p] = !a1_eligible[p] || (bank_ok[p] && links_roomy && table_ok[p]);
     end
     take[0] = a1_eligible[0] && pass[0];
     take[1] = a1_eligible[1] && pass[0] && pass[1];
@@ -281,27 +279,15 @@ module fre_park_unit (
   endgenerate
 
   // link credits
-  reg [3:0] link_sent [0:7];
-
-  always @* begin : link_sends
-    integer p;
-    integer b;
-    for (b = 0; b < 8; b = b + 1) begin
-      link_sent[b] = 4'd0;
-      for (p = 0; p < 4; p = p + 1) begin
-        if (take[p] && link_needed[p] && link_bank[p] == b[2:0])
-          link_sent[b] = link_sent[b] + 4'd1;
-      end
-    end
-  end
-
+  // The counter takes the link writes from the a1 register, a cycle after their decision, so that the
+  // decision does not feed it. The writes still in the a1 register are taken off in the room check.
   always @(posedge clk) begin : link_credits
     integer b;
     for (b = 0; b < 8; b = b + 1) begin
       if (reset) begin
         link_credit[b*4 +: 4] <= 4'd8;
       end else begin
-        link_credit[b*4 +: 4] <= link_credit[b*4 +: 4] + {3'd0, link_queue_pop[b]} - link_sent[b];
+        link_credit[b*4 +: 4] <= link_credit[b*4 +: 4] + {3'd0, link_queue_pop[b]} - {1'b0, link_pending[b]};
       end
     end
   end
@@ -342,9 +328,9 @@ module fre_park_unit (
       bank_freed[b] = 1'b0;
       freed_index[b] = 8'd0;
       for (g = 0; g < 2; g = g + 1) begin
-        if (check_valid[g] && !check_squash[g] && check_entry[g*11+8 +: 3] == b[2:0]) begin
+        if (result_valid[g] && !result_squash[g] && result_entry[g*11+8 +: 3] == b[2:0]) begin
           bank_freed[b] = 1'b1;
-          freed_index[b] = check_entry[g*11 +: 8];
+          freed_index[b] = result_entry[g*11 +: 8];
         end
       end
     end
@@ -433,7 +419,7 @@ module fre_park_unit (
     integer b;
     if (!reset) begin
       for (b = 0; b < 8; b = b + 1) begin
-        assert (link_credit[b*4 +: 4] <= 4'd8);
+        assert (link_credit[b*4 +: 4] <= {1'b0, link_pending[b]} + 4'd8);
         assert (!(bank_picked[b] && !bank_open[b]));
       end
     end

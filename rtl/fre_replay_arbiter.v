@@ -7,8 +7,7 @@ module fre_replay_arbiter #(
   input [STREAMS-1:0] stream_ready,
   input [2*STREAMS-1:0] stream_port_ok,
   input [11*STREAMS-1:0] stream_head,
-  output [1:0] pick_valid,
-  output [13:0] pick_stream,
+  output [2*STREAMS-1:0] pick_select,
 
   output reg [1:0] grant_valid,
   output reg [5:0] grant_bank,
@@ -18,8 +17,10 @@ module fre_replay_arbiter #(
   output [1:0] check_valid,
   output [13:0] check_stream,
   output [21:0] check_entry,
-  output [1:0] check_next_valid,
-  output [21:0] check_next,
+  output [1:0] result_valid,
+  output [21:0] result_entry,
+  output [1:0] result_next_valid,
+  output [21:0] result_next,
 
   input [3:0] park_take,
   input [3:0] chain_tail,
@@ -35,14 +36,14 @@ module fre_replay_arbiter #(
 
   function automatic [STREAMS-1:0] round_robin;
     input [STREAMS-1:0] request;
-    input [6:0] pointer;
+    input [STREAMS-1:0] after;
     reg [2*STREAMS-1:0] doubled;
     reg [2*STREAMS-1:0] seen;
     integer s;
     integer d;
     begin
       for (s = 0; s < STREAMS; s = s + 1) begin
-        doubled[s] = request[s] && s[6:0] >= pointer;
+        doubled[s] = request[s] && after[s];
         doubled[STREAMS + s] = request[s];
       end
       seen = doubled;
@@ -79,19 +80,34 @@ module fre_replay_arbiter #(
     end
   endfunction
 
-  reg [6:0] pointer [0:1];
+  reg [6:0] last_pick [0:1];
   reg lead_slot;
   reg [3:0] credit [0:1];
   reg [1:0] accept_west;
 
-  // requests per slot
-  wire [1:0] credit_ok;
+  // eligible streams per slot, from registers only
   wire [STREAMS-1:0] request [0:1];
+  reg [STREAMS-1:0] after_last [0:1];
 
-  assign credit_ok[0] = credit[0] != 4'd0 || accept_west[0] || squash[0];
-  assign credit_ok[1] = credit[1] != 4'd0 || accept_west[1] || squash[1];
-  assign request[0] = stream_ready & stream_port_ok[STREAMS-1:0] & {STREAMS{credit_ok[0]}};
-  assign request[1] = stream_ready & stream_port_ok[2*STREAMS-1:STREAMS] & {STREAMS{credit_ok[1]}};
+  assign request[0] = stream_ready & stream_port_ok[STREAMS-1:0];
+  assign request[1] = stream_ready & stream_port_ok[2*STREAMS-1:STREAMS];
+
+  always @* begin : rotation
+    integer g;
+    integer s;
+    for (g = 0; g < 2; g = g + 1) begin
+      for (s = 0; s < STREAMS; s = s + 1) begin
+        after_last[g][s] = s[6:0] > last_pick[g];
+      end
+    end
+  end
+
+  // A credit comes from the counter, or from an accept or a squash returned in this cycle. The counter
+  // takes the grant register rather than the pick, so the grant still in that register is taken off here.
+  wire [1:0] credit_ok;
+
+  assign credit_ok[0] = credit[0] > {3'd0, grant_valid[0]} || accept_west[0] || squash[0];
+  assign credit_ok[1] = credit[1] > {3'd0, grant_valid[1]} || accept_west[1] || squash[1];
 
   // banks of the stream heads
   reg [STREAMS-1:0] in_bank [0:7];
@@ -106,36 +122,53 @@ module fre_replay_arbiter #(
     end
   end
 
-  // the leading slot picks first and the other slot avoids its bank
-  wire follow_slot = !lead_slot;
-  wire [STREAMS-1:0] lead_pick = round_robin(request[lead_slot], pointer[lead_slot]);
-  reg [7:0] lead_bank;
-  reg [STREAMS-1:0] lead_conflict;
+  // The following slot searches once for every bank the leader might take, in parallel with the
+  // leader's search, and the leader's bank selects the result.
+  wire [STREAMS-1:0] lead_request = lead_slot ? request[1] : request[0];
+  wire [STREAMS-1:0] lead_after = lead_slot ? after_last[1] : after_last[0];
+  wire [STREAMS-1:0] follow_request = lead_slot ? request[0] : request[1];
+  wire [STREAMS-1:0] follow_after = lead_slot ? after_last[0] : after_last[1];
+  wire lead_credit = lead_slot ? credit_ok[1] : credit_ok[0];
+  wire follow_credit = lead_slot ? credit_ok[0] : credit_ok[1];
 
-  always @* begin : conflict
+  wire [STREAMS-1:0] lead_pick = round_robin(lead_request, lead_after);
+  wire [STREAMS-1:0] follow_alone = round_robin(follow_request, follow_after);
+  wire lead_valid = lead_credit && lead_pick != {STREAMS{1'b0}};
+
+  reg [STREAMS-1:0] follow_beside [0:7];
+  reg [7:0] lead_bank;
+  reg [STREAMS-1:0] follow_pick;
+
+  always @* begin : follow
     integer b;
     for (b = 0; b < 8; b = b + 1) begin
+      follow_beside[b] = round_robin(follow_request & ~in_bank[b], follow_after);
       lead_bank[b] = (lead_pick & in_bank[b]) != {STREAMS{1'b0}};
     end
-    lead_conflict = {STREAMS{1'b0}};
+    follow_pick = lead_valid ? {STREAMS{1'b0}} : follow_alone;
     for (b = 0; b < 8; b = b + 1) begin
-      if (lead_bank[b])
-        lead_conflict = lead_conflict | in_bank[b];
+      if (lead_valid && lead_bank[b])
+        follow_pick = follow_pick | follow_beside[b];
     end
   end
 
-  wire [STREAMS-1:0] follow_pick = round_robin(request[follow_slot] & ~lead_conflict, pointer[follow_slot]);
+  wire follow_valid = follow_credit && follow_pick != {STREAMS{1'b0}};
+
   wire [STREAMS-1:0] slot_pick [0:1];
+  wire [1:0] pick_valid;
 
   assign slot_pick[0] = lead_slot ? follow_pick : lead_pick;
   assign slot_pick[1] = lead_slot ? lead_pick : follow_pick;
+  assign pick_valid[0] = lead_slot ? follow_valid : lead_valid;
+  assign pick_valid[1] = lead_slot ? lead_valid : follow_valid;
 
   wire [10:0] pick_head [0:1];
+  wire [13:0] pick_stream;
 
   genvar gg;
   generate
     for (gg = 0; gg < 2; gg = gg + 1) begin : g_pick
-      assign pick_valid[gg] = slot_pick[gg] != {STREAMS{1'b0}};
+      assign pick_select[gg*STREAMS +: STREAMS] = slot_pick[gg] & {STREAMS{pick_valid[gg]}};
       assign pick_stream[gg*7 +: 7] = encode_stream(slot_pick[gg]);
       assign pick_head[gg] = select_head(slot_pick[gg], stream_head);
     end
@@ -152,9 +185,9 @@ module fre_replay_arbiter #(
     integer g;
     for (g = 0; g < 2; g = g + 1) begin
       if (reset)
-        pointer[g] <= 7'd0;
+        last_pick[g] <= LAST_STREAM;
       else if (pick_valid[g])
-        pointer[g] <= pick_stream[g*7 +: 7] == LAST_STREAM ? 7'd0 : pick_stream[g*7 +: 7] + 7'd1;
+        last_pick[g] <= pick_stream[g*7 +: 7];
     end
   end
 
@@ -169,16 +202,16 @@ module fre_replay_arbiter #(
       if (reset)
         credit[g] <= 4'd10;
       else
-        credit[g] <= credit[g] - {3'd0, pick_valid[g]} + {3'd0, accept_west[g]} + {3'd0, squash[g]};
+        credit[g] <= credit[g] - {3'd0, grant_valid[g]} + {3'd0, accept_west[g]} + {3'd0, squash[g]};
     end
   end
 
-  // grant pipeline, stages 0 to 4
-  reg [1:0] stage_valid [0:4];
-  reg [13:0] stage_stream [0:4];
-  reg [21:0] stage_entry [0:4];
-  reg [1:0] stage_next_valid [0:4];
-  reg [21:0] stage_next [0:4];
+  // grant pipeline, stages 0 to 5
+  reg [1:0] stage_valid [0:5];
+  reg [13:0] stage_stream [0:5];
+  reg [21:0] stage_entry [0:5];
+  reg [1:0] stage_next_valid [0:5];
+  reg [21:0] stage_next [0:5];
 
   always @(posedge clk) begin
     if (reset)
@@ -190,14 +223,14 @@ module fre_replay_arbiter #(
   end
 
   // a park that chains behind a granted entry leaves its entry in the next field
-  reg [1:0] append [0:3];
-  reg [10:0] append_entry [0:3][0:1];
+  reg [1:0] append [0:4];
+  reg [10:0] append_entry [0:4][0:1];
 
   always @* begin : appends
     integer k;
     integer g;
     integer p;
-    for (k = 0; k < 4; k = k + 1) begin
+    for (k = 0; k < 5; k = k + 1) begin
       for (g = 0; g < 2; g = g + 1) begin
         append[k][g] = 1'b0;
         append_entry[k][g] = 11'd0;
@@ -215,12 +248,12 @@ module fre_replay_arbiter #(
     integer k;
     integer g;
     if (reset) begin
-      for (k = 0; k < 5; k = k + 1) begin
+      for (k = 0; k < 6; k = k + 1) begin
         stage_valid[k] <= 2'd0;
       end
     end else begin
       stage_valid[0] <= pick_valid;
-      for (k = 1; k < 5; k = k + 1) begin
+      for (k = 1; k < 6; k = k + 1) begin
         stage_valid[k] <= stage_valid[k-1];
       end
     end
@@ -228,7 +261,7 @@ module fre_replay_arbiter #(
     stage_entry[0] <= {pick_head[1], pick_head[0]};
     stage_next_valid[0] <= 2'd0;
     stage_next[0] <= 22'd0;
-    for (k = 1; k < 5; k = k + 1) begin
+    for (k = 1; k < 6; k = k + 1) begin
       stage_stream[k] <= stage_stream[k-1];
       stage_entry[k] <= stage_entry[k-1];
       for (g = 0; g < 2; g = g + 1) begin
@@ -242,8 +275,10 @@ module fre_replay_arbiter #(
   assign check_valid = stage_valid[4];
   assign check_stream = stage_stream[4];
   assign check_entry = stage_entry[4];
-  assign check_next_valid = stage_next_valid[4];
-  assign check_next = stage_next[4];
+  assign result_valid = stage_valid[5];
+  assign result_entry = stage_entry[5];
+  assign result_next_valid = stage_next_valid[5];
+  assign result_next = stage_next[5];
 
   // invariants
   always @(posedge clk) begin : invariants
@@ -255,15 +290,15 @@ module fre_replay_arbiter #(
       assert (!(grant_valid == 2'b11 && grant_bank[2:0] == grant_bank[5:3]));
       assert (!(pick_valid == 2'b11 && pick_stream[6:0] == pick_stream[13:7]));
       for (g = 0; g < 2; g = g + 1) begin
-        assert (credit[g] <= 4'd10);
+        assert (credit[g] <= 4'd10 + {3'd0, grant_valid[g]});
         assert (!(pick_valid[g] && !credit_ok[g]));
       end
-      for (j = 0; j < 10; j = j + 1) begin
-        for (m = j + 1; m < 10; m = m + 1) begin
+      for (j = 0; j < 12; j = j + 1) begin
+        for (m = j + 1; m < 12; m = m + 1) begin
           assert (!(stage_valid[j/2][j%2] && stage_valid[m/2][m%2] && stage_stream[j/2][(j%2)*7 +: 7] == stage_stream[m/2][(m%2)*7 +: 7]));
         end
       end
-      for (k = 0; k < 5; k = k + 1) begin
+      for (k = 0; k < 6; k = k + 1) begin
         assert (!(stage_valid[k] == 2'b11 && stage_entry[k][10:8] == stage_entry[k][21:19]));
       end
     end

@@ -1,5 +1,5 @@
 module ridgeback_fre #(
-  parameter STREAMS = 64
+  parameter STREAMS = 32
 ) (
   input clk,
   input rst_n,
@@ -81,11 +81,15 @@ module ridgeback_fre #(
   wire [3:0] head_valid;
   wire [1279:0] head_beat;
   wire [3:0] skid_valid;
-  wire [27:0] skid_stream;
+  wire [4*STREAMS-1:0] head_stream_select;
+  wire [27:0] head_stream_number;
+  wire [4*STREAMS-1:0] skid_stream_select;
   wire [3:0] head_take;
   wire ready_allow;
 
-  fre_park_ingress u_ingress_0 (
+  fre_park_ingress #(
+    .STREAMS(STREAMS)
+  ) u_ingress_0 (
     .clk(clk),
     .reset(core_reset),
     .reset_request(core_reset_request),
@@ -95,13 +99,17 @@ module ridgeback_fre #(
     .park_beat(park0_beat),
     .head_valid(head_valid[0]),
     .head_beat(head_beat[319:0]),
+    .head_stream_select(head_stream_select[0*STREAMS +: STREAMS]),
+    .head_stream_number(head_stream_number[6:0]),
     .skid_valid(skid_valid[0]),
-    .skid_stream(skid_stream[6:0]),
+    .skid_stream_select(skid_stream_select[0*STREAMS +: STREAMS]),
     .head_take(head_take[0]),
     .ready_allow(ready_allow)
   );
 
-  fre_park_ingress u_ingress_1 (
+  fre_park_ingress #(
+    .STREAMS(STREAMS)
+  ) u_ingress_1 (
     .clk(clk),
     .reset(core_reset),
     .reset_request(core_reset_request),
@@ -111,13 +119,17 @@ module ridgeback_fre #(
     .park_beat(park1_beat),
     .head_valid(head_valid[1]),
     .head_beat(head_beat[639:320]),
+    .head_stream_select(head_stream_select[1*STREAMS +: STREAMS]),
+    .head_stream_number(head_stream_number[13:7]),
     .skid_valid(skid_valid[1]),
-    .skid_stream(skid_stream[13:7]),
+    .skid_stream_select(skid_stream_select[1*STREAMS +: STREAMS]),
     .head_take(head_take[1]),
     .ready_allow(ready_allow)
   );
 
-  fre_park_ingress u_ingress_2 (
+  fre_park_ingress #(
+    .STREAMS(STREAMS)
+  ) u_ingress_2 (
     .clk(clk),
     .reset(core_reset),
     .reset_request(core_reset_request),
@@ -127,13 +139,17 @@ module ridgeback_fre #(
     .park_beat(park2_beat),
     .head_valid(head_valid[2]),
     .head_beat(head_beat[959:640]),
+    .head_stream_select(head_stream_select[2*STREAMS +: STREAMS]),
+    .head_stream_number(head_stream_number[20:14]),
     .skid_valid(skid_valid[2]),
-    .skid_stream(skid_stream[20:14]),
+    .skid_stream_select(skid_stream_select[2*STREAMS +: STREAMS]),
     .head_take(head_take[2]),
     .ready_allow(ready_allow)
   );
 
-  fre_park_ingress u_ingress_3 (
+  fre_park_ingress #(
+    .STREAMS(STREAMS)
+  ) u_ingress_3 (
     .clk(clk),
     .reset(core_reset),
     .reset_request(core_reset_request),
@@ -143,8 +159,10 @@ module ridgeback_fre #(
     .park_beat(park3_beat),
     .head_valid(head_valid[3]),
     .head_beat(head_beat[1279:960]),
+    .head_stream_select(head_stream_select[3*STREAMS +: STREAMS]),
+    .head_stream_number(head_stream_number[27:21]),
     .skid_valid(skid_valid[3]),
-    .skid_stream(skid_stream[27:21]),
+    .skid_stream_select(skid_stream_select[3*STREAMS +: STREAMS]),
     .head_take(head_take[3]),
     .ready_allow(ready_allow)
   );
@@ -177,7 +195,7 @@ module ridgeback_fre #(
 
   // core control
   wire [3:0] a1_eligible;
-  wire [3:0] table_ok;
+  wire [3:0] table_room;
   wire [3:0] chain_tail;
   wire [15:0] chain_older;
   wire [43:0] tail_entry;
@@ -196,17 +214,18 @@ module ridgeback_fre #(
   wire [1:0] grant_valid;
   wire [5:0] grant_bank;
   wire [15:0] grant_index;
-  wire [1:0] pick_valid;
-  wire [13:0] pick_stream;
+  wire [2*STREAMS-1:0] pick_select;
   wire [5:0] walk_bank;
   wire [1:0] check_valid;
   wire [13:0] check_stream;
   wire [21:0] check_entry;
-  wire [1:0] check_next_valid;
-  wire [21:0] check_next;
-  wire [1:0] check_squash;
-  wire [7:0] check_stop_index;
-  wire [21:0] check_link;
+  wire [1:0] result_valid;
+  wire [21:0] result_entry;
+  wire [1:0] result_next_valid;
+  wire [21:0] result_next;
+  wire [1:0] result_squash;
+  wire [7:0] result_stop_index;
+  wire [21:0] result_link;
   wire [1:0] squash;
 
   wire [STREAMS-1:0] stream_ready;
@@ -244,8 +263,9 @@ module ridgeback_fre #(
     .ready_allow(ready_allow),
     .park_valid({park3_valid, park2_valid, park1_valid, park0_valid}),
     .park_ready({park3_ready, park2_ready, park1_ready, park0_ready}),
+    .head_miss(head_miss),
     .a1_eligible(a1_eligible),
-    .table_ok(table_ok),
+    .table_room(table_room),
     .chain_tail(chain_tail),
     .chain_older(chain_older),
     .tail_entry(tail_entry),
@@ -253,9 +273,9 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .link_queue_pop(link_queue_pop),
-    .check_valid(check_valid),
-    .check_squash(check_squash),
-    .check_entry(check_entry),
+    .result_valid(result_valid),
+    .result_squash(result_squash),
+    .result_entry(result_entry),
     .park_write_valid(park_write_valid),
     .park_write_bank(park_write_bank),
     .park_write_index(park_write_index),
@@ -276,10 +296,11 @@ module ridgeback_fre #(
     .clk(clk),
     .reset(core_reset),
     .head_valid(head_valid),
-    .head_stream(head_stream),
+    .head_stream_select(head_stream_select),
+    .head_stream_number(head_stream_number),
     .head_miss(head_miss),
     .skid_valid(skid_valid),
-    .skid_stream(skid_stream),
+    .skid_stream_select(skid_stream_select),
     .a1_eligible(a1_eligible),
     .chain_tail(chain_tail),
     .chain_older(chain_older),
@@ -289,16 +310,16 @@ module ridgeback_fre #(
     .fault_index(fault_index),
     .resume_applied(resume_applied),
     .resume_index(resume_index),
-    .pick_valid(pick_valid),
-    .pick_stream(pick_stream),
+    .pick_select(pick_select),
     .check_valid(check_valid),
     .check_stream(check_stream),
     .check_entry(check_entry),
-    .check_next_valid(check_next_valid),
-    .check_next(check_next),
-    .check_link(check_link),
-    .check_squash(check_squash),
-    .check_stop_index(check_stop_index),
+    .result_entry(result_entry),
+    .result_next_valid(result_next_valid),
+    .result_next(result_next),
+    .result_link(result_link),
+    .result_squash(result_squash),
+    .result_stop_index(result_stop_index),
     .accept_valid(accept_valid),
     .accept_stream(accept_stream),
     .stream_ready(stream_ready),
@@ -318,16 +339,16 @@ module ridgeback_fre #(
     .head_page(head_page),
     .a1_eligible(a1_eligible),
     .park_take(head_take),
-    .table_ok(table_ok),
+    .table_room(table_room),
     .fault_index(fault_index),
     .walk_bank(walk_bank),
     .read_page(read_page),
     .read_link(read_link),
     .check_valid(check_valid),
-    .check_squash(check_squash),
-    .check_stop_index(check_stop_index),
-    .check_link(check_link),
     .squash(squash),
+    .result_squash(result_squash),
+    .result_stop_index(result_stop_index),
+    .result_link(result_link),
     .fault_valid(fault_valid),
     .fault_ready(fault_ready),
     .fault_record(fault_record),
@@ -350,8 +371,7 @@ module ridgeback_fre #(
     .stream_ready(stream_ready),
     .stream_port_ok(stream_port_ok),
     .stream_head(stream_head),
-    .pick_valid(pick_valid),
-    .pick_stream(pick_stream),
+    .pick_select(pick_select),
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
@@ -359,13 +379,15 @@ module ridgeback_fre #(
     .check_valid(check_valid),
     .check_stream(check_stream),
     .check_entry(check_entry),
-    .check_next_valid(check_next_valid),
-    .check_next(check_next),
+    .result_valid(result_valid),
+    .result_entry(result_entry),
+    .result_next_valid(result_next_valid),
+    .result_next(result_next),
     .park_take(head_take),
     .chain_tail(chain_tail),
     .tail_entry(tail_entry),
     .park_entry(park_entry),
-    .squash(squash),
+    .squash(result_squash),
     .accept_valid(accept_valid)
   );
 
