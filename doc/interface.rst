@@ -272,7 +272,8 @@ Offset   Name                Access  Content
 
 Counters are 32 bits, wrap, and are cleared by a core reset. A read reflects
 every event up to three `clk` cycles before the edge that takes its address;
-`PARKED_STREAMS` and the live STATUS fields lag by three cycles as well. The
+`PARKED_STREAMS` and the live STATUS fields lag by three cycles as well,
+except the free buffer entries, which take a park one cycle later. The
 slave raises a ready one `axil_clk` cycle after it sees the matching valid
 while idle, and it alternates between waiting reads and writes. Configuration,
 status and counters live in the core clock domain, so an AXI4-Lite reset alone

@@ -120,15 +120,19 @@ are eligible again.
 Banks are picked in order of preference: banks whose free count is at least
 64 come first, starting from a pointer that moves on by the number of picks,
 then the others in the same rotation (the order key is the pair of "free count
-below 64" and the bank's distance from the pointer). The free map of each bank
-is 256 bits, and each bank also holds one reserved free entry outside its map,
-so A1 uses a register and needs no search. When the reserve is picked, or the
-bank has none, it is reloaded at the same edge with the first free index of
-the map. The reserved entry has already left the map, so the search can never
+below 64" and the bank's distance from the pointer). The free count of a bank
+takes its writes from the A1 register, a cycle late. The free map of each bank
+is 256 bits, and each bank also holds a reserved free entry and a spare
+outside its map, so A1 uses a register and needs no search. At every edge at
+which the reserve or the spare is empty, the first free index of the map is
+taken out of the map into the spare, or into the reserve when that is empty
+or picked and the spare is empty. A pick moves the spare up into the reserve.
+The refill depends on registers only, so the A1 decision changes no map bit.
+The reserve and the spare have already left the map, so the search can never
 return an entry that is out, even when the bank is picked in consecutive
 cycles (the pipeline model found that a first-free index registered from the
 map before the cycle's picks gives one entry out twice). An entry freed by the
-page check in cycle k can be picked again from cycle k+2.
+page check in cycle k can be picked again from cycle k+2 at the earliest.
 
 Fault table
 -----------
@@ -232,8 +236,9 @@ head is in that bank, and the leader's bank selects the result. Eligibility
 comes from the tracker's registers only. Each slot has its own round-robin
 pointer, which moves to the stream after the one it picked. A port's credit is
 available when its counter is not zero, or when a registered accept or the
-squash register returns one in that cycle. A grant sets `busy` and increments
-`outstanding`.
+squash register returns one in that cycle. The grant register sets `busy` and
+increments `outstanding` at edge 1, and the streams in the grant register are
+left out of the pick in cycle 0.
 
 A grant reads the payload, header and link of the head entry. The link word
 and the header page come back to the walker register at the end of cycle 3.

@@ -134,11 +134,21 @@ module fre_fault_reporter (
     end
   end
 
-  // the stop index of a miss is written by the tracker a cycle after its park
+  // The stop index of a miss is written by the tracker a cycle after its park, so the match vector is
+  // registered and encoded in that cycle.
+  reg [15:0] index_match [0:3];
+
   always @(posedge clk) begin : index_register
     integer p;
     for (p = 0; p < 4; p = p + 1) begin
-      fault_index[p*4 +: 4] <= encode16(lowest16(candidates[p]));
+      index_match[p] <= candidates[p];
+    end
+  end
+
+  always @* begin : index_encode
+    integer p;
+    for (p = 0; p < 4; p = p + 1) begin
+      fault_index[p*4 +: 4] = encode16(lowest16(index_match[p]));
     end
   end
 
@@ -154,15 +164,26 @@ module fre_fault_reporter (
   end
 
   // free entries after this edge's opens and frees
-  reg [15:0] opened_any;
-  reg [4:0] free_next;
+  // The free count is taken before the opens, and the opens only select the threshold, so that the
+  // park decision reaches this register through a few gates.
+  reg [4:0] free_live;
+  reg [2:0] open_total;
+  reg [7:0] room_above;
 
   always @* begin : room
     integer i;
-    opened_any = alloc_mask[0] | alloc_mask[1] | alloc_mask[2] | alloc_mask[3];
-    free_next = 5'd0;
+    integer p;
+    integer j;
+    free_live = 5'd0;
     for (i = 0; i < 16; i = i + 1) begin
-      free_next = free_next + {4'd0, !opened_any[i] && !entry_live[i]};
+      free_live = free_live + {4'd0, !entry_live[i]};
+    end
+    open_total = 3'd0;
+    for (p = 0; p < 4; p = p + 1) begin
+      open_total = open_total + {2'd0, park_take[p] && new_needed[p]};
+    end
+    for (j = 0; j < 8; j = j + 1) begin
+      room_above[j] = free_live > j[4:0];
     end
   end
 
@@ -172,7 +193,7 @@ module fre_fault_reporter (
       if (reset)
         table_room[k] <= 1'b1;
       else
-        table_room[k] <= free_next > k[4:0];
+        table_room[k] <= room_above[k + open_total];
     end
   end
 

@@ -22,7 +22,7 @@ module fre_order_tracker #(
   input resume_applied,
   input [3:0] resume_index,
 
-  input [2*STREAMS-1:0] pick_select,
+  input [2*STREAMS-1:0] grant_select,
 
   input [1:0] check_valid,
   input [13:0] check_stream,
@@ -69,7 +69,6 @@ module fre_order_tracker #(
   reg [4*STREAMS-1:0] outstanding;
   reg [STREAMS-1:0] replay_port;
   reg [STREAMS-1:0] stop_pending;
-  reg [STREAMS-1:0] granted;
   reg [2*STREAMS-1:0] stop_port;
 
   // streams of the four ports, decoded at the ingress
@@ -150,21 +149,6 @@ module fre_order_tracker #(
       assign tail_entry[gp*11 +: 11] = port_tail[gp];
     end
   endgenerate
-
-  // youngest parked beat of each stream
-  reg [3:0] last_of_stream;
-
-  always @* begin : youngest
-    integer p;
-    integer q;
-    for (p = 0; p < 4; p = p + 1) begin
-      last_of_stream[p] = park_take[p];
-      for (q = p + 1; q < 4; q = q + 1) begin
-        if (park_take[q] && port_stream[q] == port_stream[p])
-          last_of_stream[p] = 1'b0;
-      end
-    end
-  end
 
   // stops written in this cycle on the entry freed by this cycle's resume are written as released
   reg [3:0] start_released;
@@ -249,8 +233,9 @@ module fre_order_tracker #(
       reg ends;
       reg [10:0] end_entry;
       reg [1:0] check_hit;
-      reg [1:0] pick_hit;
+      reg [1:0] grant_hit;
 
+      // the entries are chosen without the park decision, which only enables the update
       always @* begin : events
         integer p;
         integer g;
@@ -262,20 +247,20 @@ module fre_order_tracker #(
         end_entry = 11'd0;
         for (p = 0; p < 4; p = p + 1) begin
           port_hit[p] = port_select[p][gs];
-          if (port_hit[p] && park_take[p] && starts_stream[p]) begin
-            starts = 1'b1;
+          if (port_hit[p] && starts_stream[p]) begin
             start_entry = park_entry[p*11 +: 11];
             start_stop = head_miss[p];
             start_port = p[1:0];
           end
-          if (port_hit[p] && last_of_stream[p]) begin
+          starts = starts || (port_hit[p] && starts_stream[p] && park_take[p]);
+          if (port_hit[p] && park_take[p]) begin
             ends = 1'b1;
             end_entry = park_entry[p*11 +: 11];
           end
         end
         for (g = 0; g < 2; g = g + 1) begin
           check_hit[g] = result_select[g][gs];
-          pick_hit[g] = pick_select[g*STREAMS + gs];
+          grant_hit[g] = grant_select[g*STREAMS + gs];
         end
       end
 
@@ -290,13 +275,13 @@ module fre_order_tracker #(
       wire pending_stop = !start_released[pending_port];
 
       wire [3:0] count = outstanding[gs*4 +: 4];
-      wire picked = pick_hit != 2'd0;
+      wire granted = grant_hit != 2'd0;
       wire accepted = accept_select[gs];
 
-      // The count takes a grant a cycle after its pick, from a register. The stream is busy until
-      // its page check has acted, so it cannot be picked on the count in between.
+      // The grant register is taken a cycle after the pick. The arbiter leaves out the streams in its
+      // grant register, so a stream cannot be picked again before it is busy.
       wire [3:0] count_left = count - {3'd0, squashed} - {3'd0, accepted};
-      wire [3:0] count_next = granted[gs] ? count_left + 4'd1 : count_left;
+      wire [3:0] count_next = granted ? count_left + 4'd1 : count_left;
       wire live_next = starts || (passed ? stays_live[check_slot] : head_live[gs]);
 
       always @(posedge clk) begin
@@ -308,18 +293,16 @@ module fre_order_tracker #(
           replay_port[gs] <= 1'b0;
           parked[gs] <= 1'b0;
           stop_pending[gs] <= 1'b0;
-          granted[gs] <= 1'b0;
         end else begin
-          granted[gs] <= picked;
           head_live[gs] <= live_next;
           outstanding[gs*4 +: 4] <= count_next;
           stop_pending[gs] <= starts && start_stop;
 
           // a granted stream has a live head, so the grant need not reach this register
           parked[gs] <= live_next || count_left != 4'd0 || port_holds[gs];
-          if (picked) begin
+          if (granted) begin
             busy[gs] <= 1'b1;
-            replay_port[gs] <= pick_hit[1];
+            replay_port[gs] <= grant_hit[1];
           end else if (check_hit != 2'd0) begin
             busy[gs] <= 1'b0;
           end
@@ -358,14 +341,14 @@ module fre_order_tracker #(
       // invariants
       always @(posedge clk) begin
         if (!reset) begin
-          assert (!(pick_hit != 2'd0 && (busy[gs] || !head_live[gs] || stopped[gs])));
-          assert (pick_hit != 2'b11);
+          assert (!(granted && (busy[gs] || !head_live[gs])));
+          assert (grant_hit != 2'b11);
           assert (check_hit != 2'b11);
           assert (!(check_hit != 2'd0 && !busy[gs]));
           assert (!(busy[gs] && !head_live[gs]));
           assert (!(starts && head_live[gs]));
-          assert (!(stop_pending[gs] && (starts || squashed || passed || picked)));
-          assert ({1'b0, count} + {4'd0, granted[gs]} >= {4'd0, squashed} + {4'd0, accepted});
+          assert (!(stop_pending[gs] && (starts || squashed || passed || granted)));
+          assert ({1'b0, count} >= {4'd0, squashed} + {4'd0, accepted});
           assert (count <= 4'd10);
         end
       end

@@ -56,6 +56,8 @@ module fre_park_unit (
   reg [2047:0] used_map;
   reg [63:0] reserve_index;
   reg [7:0] reserve_valid;
+  reg [63:0] spare_index;
+  reg [7:0] spare_valid;
   reg [71:0] free_count;
   reg [2:0] bank_pointer;
   reg [31:0] link_credit;
@@ -310,8 +312,9 @@ module fre_park_unit (
       bank_pointer <= bank_pointer + pick_total;
   end
 
-  // picks and frees per bank
+  // picks and frees per bank, and the writes in the a1 register
   reg [7:0] bank_picked;
+  reg [7:0] bank_written;
   reg [7:0] bank_freed;
   reg [7:0] freed_index [0:7];
 
@@ -321,9 +324,12 @@ module fre_park_unit (
     integer g;
     for (b = 0; b < 8; b = b + 1) begin
       bank_picked[b] = 1'b0;
+      bank_written[b] = 1'b0;
       for (p = 0; p < 4; p = p + 1) begin
         if (take[p] && port_bank_select[p][b])
           bank_picked[b] = 1'b1;
+        if (park_write_valid[p] && park_write_bank[p*3 +: 3] == b[2:0])
+          bank_written[b] = 1'b1;
       end
       bank_freed[b] = 1'b0;
       freed_index[b] = 8'd0;
@@ -365,11 +371,13 @@ module fre_park_unit (
       wire first_found = |group_any;
       wire [7:0] first_index = {encode16(group_first), encode16(bit_first)};
 
-      // the reserved entry leaves the map when it is loaded, so one search a cycle is enough
-      wire reload = bank_picked[gb] || !reserve_valid[gb];
+      // Each bank holds a reserved entry and a spare outside its map, refilled from the map when either
+      // is empty. The refill depends on registers only, so the pick moves the spare up and touches no map bit.
+      wire fill = !(reserve_valid[gb] && spare_valid[gb]) && first_found && !reset;
+      wire keep_reserve = reserve_valid[gb] && !bank_picked[gb];
 
       // a reset frees every entry through the set strobes
-      wire [15:0] take_row = group_first & {16{reload && !reset}};
+      wire [15:0] take_row = group_first & {16{fill}};
       wire [15:0] free_row = ({15'd0, bank_freed[gb]} << freed_index[gb][7:4]) | {16{reset}};
       wire [15:0] free_column = (16'd1 << freed_index[gb][3:0]) | {16{reset}};
 
@@ -383,27 +391,41 @@ module fre_park_unit (
       always @(posedge clk) begin
         if (reset) begin
           reserve_valid[gb] <= 1'b0;
-          reserve_index[gb*8 +: 8] <= 8'd0;
+          spare_valid[gb] <= 1'b0;
           free_count[gb*9 +: 9] <= 9'd256;
         end else begin
-          if (reload) begin
-            reserve_valid[gb] <= first_found;
-            reserve_index[gb*8 +: 8] <= first_index;
-          end
-          free_count[gb*9 +: 9] <= free_count[gb*9 +: 9] + {8'd0, bank_freed[gb]} - {8'd0, bank_picked[gb]};
+          reserve_valid[gb] <= keep_reserve || spare_valid[gb] || fill;
+          if (keep_reserve)
+            spare_valid[gb] <= spare_valid[gb] || fill;
+          else
+            spare_valid[gb] <= spare_valid[gb] && fill;
+          free_count[gb*9 +: 9] <= free_count[gb*9 +: 9] + {8'd0, bank_freed[gb]} - {8'd0, bank_written[gb]};
         end
+      end
+
+      always @(posedge clk) begin
+        if (!keep_reserve)
+          reserve_index[gb*8 +: 8] <= spare_valid[gb] ? spare_index[gb*8 +: 8] : first_index;
+        if (fill)
+          spare_index[gb*8 +: 8] <= first_index;
       end
     end
   endgenerate
 
-  // free entries of the block
+  // free entries of the block, counted a cycle late from the a1 register
   reg [2:0] free_total;
+  reg [2:0] write_total;
 
   always @* begin : free_sum
     integer b;
+    integer p;
     free_total = 3'd0;
     for (b = 0; b < 8; b = b + 1) begin
       free_total = free_total + {2'd0, bank_freed[b]};
+    end
+    write_total = 3'd0;
+    for (p = 0; p < 4; p = p + 1) begin
+      write_total = write_total + {2'd0, park_write_valid[p]};
     end
   end
 
@@ -411,7 +433,7 @@ module fre_park_unit (
     if (reset)
       free_entries <= 12'd2048;
     else
-      free_entries <= free_entries + {9'd0, free_total} - {9'd0, pick_total};
+      free_entries <= free_entries + {9'd0, free_total} - {9'd0, write_total};
   end
 
   // invariants
@@ -421,6 +443,7 @@ module fre_park_unit (
       for (b = 0; b < 8; b = b + 1) begin
         assert (link_credit[b*4 +: 4] <= {1'b0, link_pending[b]} + 4'd8);
         assert (!(bank_picked[b] && !bank_open[b]));
+        assert (!(spare_valid[b] && !reserve_valid[b]));
       end
     end
   end

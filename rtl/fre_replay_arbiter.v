@@ -7,7 +7,7 @@ module fre_replay_arbiter #(
   input [STREAMS-1:0] stream_ready,
   input [2*STREAMS-1:0] stream_port_ok,
   input [11*STREAMS-1:0] stream_head,
-  output [2*STREAMS-1:0] pick_select,
+  output reg [2*STREAMS-1:0] grant_select,
 
   output reg [1:0] grant_valid,
   output reg [5:0] grant_bank,
@@ -80,25 +80,38 @@ module fre_replay_arbiter #(
     end
   endfunction
 
-  reg [6:0] last_pick [0:1];
-  reg lead_slot;
+  localparam integer COPIES = STREAMS / 16;
+
+  reg [6:0] lead_last;
+  reg [6:0] follow_last;
+  reg [COPIES-1:0] lead_slot;
   reg [3:0] credit [0:1];
   reg [1:0] accept_west;
 
-  // eligible streams per slot, from registers only
-  wire [STREAMS-1:0] request [0:1];
-  reg [STREAMS-1:0] after_last [0:1];
+  // The slots swap roles every cycle, so the priority register is kept in one copy for every 16 streams
+  // to keep its fanout low, and the round-robin pointers are kept by role rather than by slot.
+  always @(posedge clk) begin
+    if (reset)
+      lead_slot <= {COPIES{1'b0}};
+    else
+      lead_slot <= ~lead_slot;
+  end
 
-  assign request[0] = stream_ready & stream_port_ok[STREAMS-1:0];
-  assign request[1] = stream_ready & stream_port_ok[2*STREAMS-1:STREAMS];
+  // eligible streams per role, from registers only; the streams still in the grant register are
+  // left out because the tracker marks them busy one cycle after the grant
+  wire [STREAMS-1:0] granted = grant_select[STREAMS-1:0] | grant_select[2*STREAMS-1:STREAMS];
+  reg [STREAMS-1:0] lead_request;
+  reg [STREAMS-1:0] follow_request;
+  reg [STREAMS-1:0] lead_after;
+  reg [STREAMS-1:0] follow_after;
 
-  always @* begin : rotation
-    integer g;
+  always @* begin : requests
     integer s;
-    for (g = 0; g < 2; g = g + 1) begin
-      for (s = 0; s < STREAMS; s = s + 1) begin
-        after_last[g][s] = s[6:0] > last_pick[g];
-      end
+    for (s = 0; s < STREAMS; s = s + 1) begin
+      lead_request[s] = stream_ready[s] && !granted[s] && (lead_slot[s/16] ? stream_port_ok[STREAMS + s] : stream_port_ok[s]);
+      follow_request[s] = stream_ready[s] && !granted[s] && (lead_slot[s/16] ? stream_port_ok[s] : stream_port_ok[STREAMS + s]);
+      lead_after[s] = s[6:0] > lead_last;
+      follow_after[s] = s[6:0] > follow_last;
     end
   end
 
@@ -122,14 +135,10 @@ module fre_replay_arbiter #(
     end
   end
 
-  // The following slot searches once for every bank the leader might take, in parallel with the
-  // leader's search, and the leader's bank selects the result.
-  wire [STREAMS-1:0] lead_request = lead_slot ? request[1] : request[0];
-  wire [STREAMS-1:0] lead_after = lead_slot ? after_last[1] : after_last[0];
-  wire [STREAMS-1:0] follow_request = lead_slot ? request[0] : request[1];
-  wire [STREAMS-1:0] follow_after = lead_slot ? after_last[0] : after_last[1];
-  wire lead_credit = lead_slot ? credit_ok[1] : credit_ok[0];
-  wire follow_credit = lead_slot ? credit_ok[0] : credit_ok[1];
+  // The follower searches once for every bank the leader might take, in parallel with the leader's
+  // search, and the leader's bank selects the result.
+  wire lead_credit = lead_slot[0] ? credit_ok[1] : credit_ok[0];
+  wire follow_credit = lead_slot[0] ? credit_ok[0] : credit_ok[1];
 
   wire [STREAMS-1:0] lead_pick = round_robin(lead_request, lead_after);
   wire [STREAMS-1:0] follow_alone = round_robin(follow_request, follow_after);
@@ -154,40 +163,44 @@ module fre_replay_arbiter #(
 
   wire follow_valid = follow_credit && follow_pick != {STREAMS{1'b0}};
 
-  wire [STREAMS-1:0] slot_pick [0:1];
+  // picks by role, then by slot
+  wire [6:0] lead_stream = encode_stream(lead_pick);
+  wire [6:0] follow_stream = encode_stream(follow_pick);
+  wire [10:0] lead_head = select_head(lead_pick, stream_head);
+  wire [10:0] follow_head = select_head(follow_pick, stream_head);
+
   wire [1:0] pick_valid;
-
-  assign slot_pick[0] = lead_slot ? follow_pick : lead_pick;
-  assign slot_pick[1] = lead_slot ? lead_pick : follow_pick;
-  assign pick_valid[0] = lead_slot ? follow_valid : lead_valid;
-  assign pick_valid[1] = lead_slot ? lead_valid : follow_valid;
-
-  wire [10:0] pick_head [0:1];
   wire [13:0] pick_stream;
+  wire [10:0] pick_head [0:1];
 
-  genvar gg;
-  generate
-    for (gg = 0; gg < 2; gg = gg + 1) begin : g_pick
-      assign pick_select[gg*STREAMS +: STREAMS] = slot_pick[gg] & {STREAMS{pick_valid[gg]}};
-      assign pick_stream[gg*7 +: 7] = encode_stream(slot_pick[gg]);
-      assign pick_head[gg] = select_head(slot_pick[gg], stream_head);
+  assign pick_valid[0] = lead_slot[0] ? follow_valid : lead_valid;
+  assign pick_valid[1] = lead_slot[0] ? lead_valid : follow_valid;
+  assign pick_stream[6:0] = lead_slot[0] ? follow_stream : lead_stream;
+  assign pick_stream[13:7] = lead_slot[0] ? lead_stream : follow_stream;
+  assign pick_head[0] = lead_slot[0] ? follow_head : lead_head;
+  assign pick_head[1] = lead_slot[0] ? lead_head : follow_head;
+
+  always @(posedge clk) begin : grant_streams
+    integer s;
+    for (s = 0; s < STREAMS; s = s + 1) begin
+      if (reset) begin
+        grant_select[s] <= 1'b0;
+        grant_select[STREAMS + s] <= 1'b0;
+      end else begin
+        grant_select[s] <= lead_slot[s/16] ? follow_valid && follow_pick[s] : lead_valid && lead_pick[s];
+        grant_select[STREAMS + s] <= lead_slot[s/16] ? lead_valid && lead_pick[s] : follow_valid && follow_pick[s];
+      end
     end
-  endgenerate
-
-  always @(posedge clk) begin
-    if (reset)
-      lead_slot <= 1'b0;
-    else
-      lead_slot <= !lead_slot;
   end
 
-  always @(posedge clk) begin : pointers
-    integer g;
-    for (g = 0; g < 2; g = g + 1) begin
-      if (reset)
-        last_pick[g] <= LAST_STREAM;
-      else if (pick_valid[g])
-        last_pick[g] <= pick_stream[g*7 +: 7];
+  // the follower of this cycle leads in the next
+  always @(posedge clk) begin
+    if (reset) begin
+      lead_last <= LAST_STREAM;
+      follow_last <= LAST_STREAM;
+    end else begin
+      lead_last <= follow_valid ? follow_stream : follow_last;
+      follow_last <= lead_valid ? lead_stream : lead_last;
     end
   end
 

@@ -214,7 +214,7 @@ module ridgeback_fre #(
   wire [1:0] grant_valid;
   wire [5:0] grant_bank;
   wire [15:0] grant_index;
-  wire [2*STREAMS-1:0] pick_select;
+  wire [2*STREAMS-1:0] grant_select;
   wire [5:0] walk_bank;
   wire [1:0] check_valid;
   wire [13:0] check_stream;
@@ -310,7 +310,7 @@ module ridgeback_fre #(
     .fault_index(fault_index),
     .resume_applied(resume_applied),
     .resume_index(resume_index),
-    .pick_select(pick_select),
+    .grant_select(grant_select),
     .check_valid(check_valid),
     .check_stream(check_stream),
     .check_entry(check_entry),
@@ -371,7 +371,7 @@ module ridgeback_fre #(
     .stream_ready(stream_ready),
     .stream_port_ok(stream_port_ok),
     .stream_head(stream_head),
-    .pick_select(pick_select),
+    .grant_select(grant_select),
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
