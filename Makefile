@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -exit -threads 4
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place timing_place lint test model clean FORCE
+.PHONY: synth floorplan pdn place timing_place constraints check_floorplan early ci lint test model clean FORCE
 
 # A stage reruns only when the content of its inputs changes. Each stage's stamp lists the hashes of its inputs
 # and is rewritten only when that list changes, so a fresh checkout with new dates rebuilds nothing.
@@ -104,6 +104,31 @@ $(BUILD)/lint/cells.v: $(LINT_LIBS)
 	@mkdir -p $(@D)
 	yosys -q -p "$(foreach lib,$^,read_liberty -lib $(lib);) write_verilog -blackboxes $@"
 	printf '%s\n' '`verilator_config' 'lint_off -file "*/cells.v"' > $(@D)/cells.vlt
+
+# constraints on the placed design: every endpoint constrained, no loop, no name that matches nothing
+CONSTRAINT_LOGS := $(BUILD)/place/constraints_func.log $(BUILD)/place/constraints_shift.log
+
+constraints: $(CONSTRAINT_LOGS)
+
+$(BUILD)/place/constraints_%.log: $(PLACE_DB) constraints/$(TOP).%.sdc flow/check_constraints.tcl
+	INPUT_DB=$(PLACE_DB) MODE=$* SDC=constraints/$(TOP).$*.sdc VT_FLAVORS="$(VT_FLAVORS)" \
+	  $(OPENROAD) -log $@.new flow/check_constraints.tcl
+	@if grep -E 'STA-0(36[0-9]|47[0-9])' $@.new; then echo "constraints: a name in the $* SDC matches nothing"; exit 1; fi
+	mv $@.new $@
+
+# floorplan and scan targets on the placed design
+check_floorplan: $(PLACE_DB)
+	INPUT_DB=$(PLACE_DB) $(OPENROAD) -log $(BUILD)/place/check_floorplan.log flow/check_floorplan.tcl
+
+# the sign-off command's early checks on the placed design
+early: $(PLACE_DB)
+	signoff run signoff/$(TOP).toml --early $(PLACE_DB)
+
+# continuous integration
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	$(MAKE) place REPAIR_SETUP=0
+	$(MAKE) constraints check_floorplan early
 
 # bench and model
 test:

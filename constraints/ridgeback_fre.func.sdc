@@ -57,9 +57,12 @@ set_output_delay {*}$outside -min 0 [get_ports resume_ready]
 set_input_delay {*}$outside -max 360 [get_ports half_rate_phase]
 set_input_delay {*}$outside -min 0 [get_ports half_rate_phase]
 
-# scan ports carry no functional data, so they are timed at the pins
-set_input_delay {*}$outside 0 [get_ports scan_in]
-set_output_delay {*}$outside 0 [get_ports scan_out]
+# scan ports carry no functional data; they keep a budget of half a period so
+# that the chain ends stay timed in this mode too
+set_input_delay {*}$outside -max 450 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 450 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # north edge, AXI4-Lite
 set axil_outside [at_mean_arrival axil_clk]

@@ -18,35 +18,33 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL* TIE* TAPCELL* FILLER* DECAP*}
 
-# port buffers
+# port buffers and ties
+# synthesis leaves one tie cell for all constant inputs, so each load gets a tie of its own beside it
 buffer_ports
+foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  lassign [split $tie /] tie_cell tie_pin
+  set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+  repair_tie_fanout -separation 1 $tie_library/$tie_cell/$tie_pin
+}
 
 # launch registers
-# each station's falling-edge registers are held in its own bank channel, within half a cycle of the macro pins
-set payload_boxes [dict create]
-set stack_boxes [dict create]
+# each station's falling-edge registers belong in its own bank channel, within half a cycle of the macro pins; they
+# are only counted there after placement, because a placement group for each channel made global placement diverge
+# (GPL-0305)
+set channels [dict create]
 set launch_registers [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {u_station_([0-7])[./]} [$inst getName] -> bank]} continue
   set master [[$inst getMaster] getName]
   if {$master eq "fakeram7_256x256"} {
-    dict set payload_boxes $bank [$inst getBBox]
     set halo [[$inst getHalo] xMin]
+    dict set channels $bank west [expr {[[$inst getBBox] xMax] + $halo}]
+    dict set channels $bank south [[$inst getBBox] yMin]
+    dict set channels $bank north [[$inst getBBox] yMax]
   } elseif {$master eq "fakeregfile_128x64"} {
-    dict set stack_boxes $bank [$inst getBBox]
+    dict set channels $bank east [expr {[[$inst getBBox] xMin] - [[$inst getHalo] xMin]}]
   } elseif {[string match SDFL* $master]} {
     dict lappend launch_registers $bank $inst
-  }
-}
-dict for {bank registers} $launch_registers {
-  set payload [dict get $payload_boxes $bank]
-  set stack [dict get $stack_boxes $bank]
-  set region [odb::dbRegion_create $block "bank_${bank}_channel"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {[$payload xMax] + $halo}] [$payload yMin] [expr {[$stack xMin] - $halo}] \
-    [$payload yMax]
-  foreach register $registers {
-    $region addInst $register
   }
 }
 
@@ -277,12 +275,12 @@ set summary [open $report_dir/placement.txt w]
 puts $summary [format "runtime %.1f minutes" $place_minutes]
 puts $summary [format "placement density %.3f" $place_density]
 dict for {bank registers} $launch_registers {
-  set channel [lindex [[$block findRegion "bank_${bank}_channel"] getBoundaries] 0]
+  set channel [dict get $channels $bank]
   set inside 0
   foreach register $registers {
     set box [$register getBBox]
-    if {[$box xMin] >= [$channel xMin] && [$box xMax] <= [$channel xMax] &&
-        [$box yMin] >= [$channel yMin] && [$box yMax] <= [$channel yMax]} {
+    if {[$box xMin] >= [dict get $channel west] && [$box xMax] <= [dict get $channel east] &&
+        [$box yMin] >= [dict get $channel south] && [$box yMax] <= [dict get $channel north]} {
       incr inside
     }
   }

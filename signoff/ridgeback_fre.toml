@@ -15,6 +15,14 @@ sdc = ["constraints/ridgeback_fre.func.sdc"]
 name = "shift"
 sdc = ["constraints/ridgeback_fre.shift.sdc"]
 
+# the specification gives the scan ports a budget in shift only; in func they
+# carry no data and get half a period, as the replay ports do
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.v"]
