@@ -27,8 +27,13 @@ package fre_reference_pkg;
     return beat[298:263];
   endfunction
 
+  // the id is scrambled into the data so that every data bit toggles with small ids
+  localparam logic [31:0] ID_SCRAMBLE = 32'h9e37_79b1;
+  localparam logic [31:0] ID_UNSCRAMBLE = 32'h0e8b_2f51;
+
   function automatic longint unsigned beat_id(logic [319:0] beat);
-    return longint'(beat[31:0]);
+    logic [31:0] id = beat[31:0] * ID_UNSCRAMBLE;
+    return longint'(id);
   endfunction
 
   typedef struct {
@@ -51,6 +56,7 @@ package fre_reference_pkg;
     longint opened;
     longint freed;
     bit uncertain;
+    bit near_stall;
     bit offered;
     longint offer_cycle;
     bit taken;
@@ -90,8 +96,8 @@ package fre_reference_pkg;
       logic [319:0] beat;
       for (int w = 0; w < 8; w++)
         beat[w * 32 +: 32] = $urandom();
-      beat[31:0] = id[31:0];
-      beat[63:32] = ~id[31:0];
+      beat[31:0] = id[31:0] * ID_SCRAMBLE;
+      beat[63:32] = ~beat[31:0];
       beat[319:313] = raw_stream[6:0];
       beat[312] = miss;
       beat[311] = write;
@@ -130,7 +136,7 @@ package fre_reference_pkg;
     int errors;
     int max_messages = 40;
     bit trace;
-    int resume_delay = 1;
+    int resume_delay = 2;
     longint now;
 
     parked_beat_t stream_queue[MAX_STREAMS][$];
@@ -140,6 +146,7 @@ package fre_reference_pkg;
     // pending park decisions in park order
     parked_beat_t a1_queue[$];
     longint a1_earliest[$];
+    int held_beats;
 
     entry_t entries[$];
     int table_serial[TABLE_ENTRIES];
@@ -158,6 +165,9 @@ package fre_reference_pkg;
     longint unsigned resumes_matched;
     longint unsigned resumes_dropped;
     longint unsigned table_stall_cycles;
+    longint unsigned table_stalled_beats;
+    longint unsigned stall_disagreements;
+    longint unsigned last_stalled_id;
     int next_sequence;
 
     // totals over the run
@@ -176,6 +186,7 @@ package fre_reference_pkg;
       total_merged = 0;
       total_flushed = 0;
       ambiguous_indices = 0;
+      stall_disagreements = 0;
       now = 0;
       clear();
     endfunction
@@ -194,6 +205,7 @@ package fre_reference_pkg;
       beats_in_block = 0;
       a1_queue.delete();
       a1_earliest.delete();
+      held_beats = 0;
       for (int i = 0; i < entries.size(); i++)
         if (entries[i].valid) begin
           entries[i].valid = 0;
@@ -212,6 +224,8 @@ package fre_reference_pkg;
       resumes_matched = 0;
       resumes_dropped = 0;
       table_stall_cycles = 0;
+      table_stalled_beats = 0;
+      last_stalled_id = 0;
       next_sequence = 0;
     endfunction
 
@@ -288,10 +302,11 @@ package fre_reference_pkg;
         end
     endfunction
 
-    // cycle c: resumes act first, then the park decisions of cycle c. Around a
-    // stall the cycle of each decision is not seen at the ports, so an entry
-    // opened then, within three cycles of a resume, may take another free index.
-    function void step(longint cycle, bit uncertain);
+    // cycle c: resumes act first, then the decisions of c, with the stall that the readies
+    // of c+1 show. A link or bank stall is taken to hold every eligible beat, so an entry
+    // opened beside a stall may be a cycle older in the block, and one opened within
+    // three cycles of a resume may take another index.
+    function void step(longint cycle, bit uncertain, bit stalled);
       now = cycle;
 
       // resume cycle
@@ -315,51 +330,94 @@ package fre_reference_pkg;
         end
       end
 
-      // park decisions in port order
-      while (a1_queue.size() > 0 && a1_earliest[0] <= cycle) begin
-        parked_beat_t beat = a1_queue[0];
-        if (beat.miss) begin
-          bit write = beat_write(beat.beat);
-          int index = lowest_match(beat.page, write);
-          if (index >= 0) begin
-            tie(beat.id, beat.stream, table_serial[index], uncertain);
-            total_merged++;
-            if (trace)
-              $display("trace %0d: beat id %0d stream %0d page %h write %0d merges into entry %0d", cycle, beat.id, beat.stream, beat.page, write, index);
-          end else begin
-            entry_t entry;
-            int serial;
-            index = lowest_free(cycle);
-            if (index < 0) begin
-              if (blocked_since < 0)
-                blocked_since = cycle;
-              table_stall_cycles++;
+      // park decisions, held beats first
+      begin
+        int group = held_beats;
+        int free_now = 0;
+        int misses = 0;
+        int passing = 0;
+        int decided = 0;
+        if (group == 0)
+          while (group < a1_queue.size() && a1_earliest[group] <= cycle)
+            group++;
+        for (int i = 0; i < TABLE_ENTRIES; i++)
+          if (table_serial[i] < 0 && index_freed[i] < cycle)
+            free_now++;
+        while (passing < group) begin
+          if (a1_queue[passing].miss) begin
+            misses++;
+            if (free_now < misses)
               break;
-            end
-            entry.valid = 1;
-            entry.index = index;
-            entry.page = beat.page;
-            entry.write = write;
-            entry.stream_raw = beat_stream_raw(beat.beat);
-            entry.opened = cycle;
-            entry.freed = NEVER;
-            entry.uncertain = uncertain && (cycle - last_resume_act <= 3);
-            entry.offered = 0;
-            entry.offer_cycle = NEVER;
-            entry.taken = 0;
-            serial = entries.size();
-            entries.push_back(entry);
-            table_serial[index] = serial;
-            page_entries[beat.page].push_back(serial);
-            tie(beat.id, beat.stream, serial, uncertain);
-            total_opened++;
-            if (trace)
-              $display("trace %0d: beat id %0d stream %0d page %h write %0d opens entry %0d", cycle, beat.id, beat.stream, beat.page, write, index);
           end
+          passing++;
         end
-        void'(a1_queue.pop_front());
-        void'(a1_earliest.pop_front());
-        blocked_since = -1;
+        if (passing < group && !stalled && group > 0)
+          stall_disagreements++;
+        if (passing < group && stalled) begin
+          if (blocked_since < 0)
+            blocked_since = cycle;
+          if (a1_queue[passing].id != last_stalled_id)
+            table_stalled_beats++;
+          last_stalled_id = a1_queue[passing].id;
+          table_stall_cycles++;
+        end
+        if (trace && (stalled || passing < group) && group > 0)
+          $display("trace %0d: %0d eligible beats, %0d pass the table rule with %0d entries free, block %s", cycle,
+                   group, passing, free_now, stalled ? "stalled" : "parked");
+        if (stalled && passing == group)
+          passing = 0;
+        while (decided < passing) begin
+          parked_beat_t beat = a1_queue[0];
+          if (beat.miss) begin
+            bit write = beat_write(beat.beat);
+            int index = lowest_match(beat.page, write);
+            if (index >= 0) begin
+              tie(beat.id, beat.stream, table_serial[index], uncertain);
+              total_merged++;
+              if (trace)
+                $display("trace %0d: beat id %0d stream %0d page %h write %0d merges into entry %0d", cycle, beat.id, beat.stream, beat.page, write, index);
+            end else begin
+              entry_t entry;
+              int serial;
+              index = lowest_free(cycle);
+              entry.valid = 1;
+              entry.index = index;
+              entry.page = beat.page;
+              entry.write = write;
+              entry.stream_raw = beat_stream_raw(beat.beat);
+              entry.opened = cycle;
+              entry.freed = NEVER;
+              entry.uncertain = uncertain && (cycle - last_resume_act <= 3);
+              entry.near_stall = uncertain;
+              entry.offered = 0;
+              entry.offer_cycle = NEVER;
+              entry.taken = 0;
+              serial = entries.size();
+              entries.push_back(entry);
+              table_serial[index] = serial;
+              page_entries[beat.page].push_back(serial);
+              tie(beat.id, beat.stream, serial, uncertain);
+              total_opened++;
+              if (trace)
+                $display("trace %0d: beat id %0d stream %0d page %h write %0d opens entry %0d", cycle, beat.id, beat.stream, beat.page, write, index);
+            end
+          end
+          void'(a1_queue.pop_front());
+          void'(a1_earliest.pop_front());
+          decided++;
+        end
+
+        // skid beats eligible next cycle
+        if (decided < group) begin
+          held_beats = group - decided;
+        end else begin
+          if (held_beats > 0)
+            foreach (a1_earliest[k])
+              if (a1_earliest[k] <= cycle)
+                a1_earliest[k] = cycle + 1;
+          held_beats = 0;
+          blocked_since = -1;
+        end
       end
     endfunction
 
@@ -475,6 +533,7 @@ package fre_reference_pkg;
               entry.opened = entries[beat.serial].freed;
               entry.freed = NEVER;
               entry.uncertain = 1;
+              entry.near_stall = 1;
               entry.offered = 0;
               entry.offer_cycle = NEVER;
               entry.taken = 0;
@@ -491,8 +550,8 @@ package fre_reference_pkg;
       return serial;
     endfunction
 
-    // a record that went on offer in cycle v
-    function void record_offered(logic [127:0] record, longint cycle, int unsigned endpoint_mask);
+    // record on offer from cycle v, endpoint of cycle v-1
+    function void record_offered(logic [127:0] record, longint cycle, int endpoint);
       int index = int'(record[39:36]);
       logic [35:0] page = record[35:0];
       int serial = find_record_entry(index, page);
@@ -502,6 +561,7 @@ package fre_reference_pkg;
         int other = table_serial[index];
         for (int k = entries.size() - 1; k >= 0; k--)
           if (entries[k].uncertain && !entries[k].offered && entries[k].page == page
+              && entries[k].write == record[47] && entries[k].stream_raw == int'(record[46:40])
               && (other < 0 || entries[other].uncertain)) begin
             ambiguous_indices++;
             if (other >= 0) begin
@@ -526,20 +586,20 @@ package fre_reference_pkg;
       end
       entries[serial].offered = 1;
       entries[serial].offer_cycle = cycle;
-      if (!entries[serial].valid && entries[serial].freed < cycle - 1)
+      if (!entries[serial].valid && entries[serial].freed < cycle)
         fail($sformatf("fault record index %0d page %h offered in cycle %0d, its entry was resumed in cycle %0d before the record went on offer",
                        index, page, cycle, entries[serial].freed));
-      if (entries[serial].opened > cycle - 2)
+      if (entries[serial].opened > cycle - (entries[serial].near_stall ? 1 : 2))
         fail($sformatf("fault record index %0d page %h offered in cycle %0d, before its entry was opened (cycle %0d expected)",
                        index, page, cycle, entries[serial].opened));
       if (record[47] !== entries[serial].write)
         fail($sformatf("fault record index %0d page %h: write %0d, expected %0d", index, page, record[47], entries[serial].write));
-      if (int'(record[46:40]) != entries[serial].stream_raw && int'(record[46:40]) != entries[serial].stream_raw % stream_count)
-        fail($sformatf("fault record index %0d page %h: stream %0d, expected %0d (the beat that opened the entry)",
+      if (int'(record[46:40]) != entries[serial].stream_raw)
+        fail($sformatf("fault record index %0d page %h: stream %0d, expected %0d (the raw field of the beat that opened the entry)",
                        index, page, record[46:40], entries[serial].stream_raw));
-      if (((endpoint_mask >> record[51:48]) & 1) == 0)
-        fail($sformatf("fault record index %0d page %h: endpoint %0d, CONTROL.endpoint held only the values in mask %h",
-                       index, page, record[51:48], endpoint_mask));
+      if (int'(record[51:48]) != endpoint)
+        fail($sformatf("fault record index %0d page %h: endpoint %0d, CONTROL.endpoint was %0d when the record was loaded",
+                       index, page, record[51:48], endpoint));
       if (record[127:60] !== '0)
         fail($sformatf("fault record index %0d page %h: reserved bits %h not zero", index, page, record[127:60]));
 

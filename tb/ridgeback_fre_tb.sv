@@ -258,6 +258,8 @@ module ridgeback_fre_tb;
   int write_permille;
   int faulted_page_permille;
   bit divert_all;
+  bit rotate_streams;
+  int rotation_next;
   bit generate_on;
   int pending_limit;
   int buffer_limit;
@@ -288,6 +290,7 @@ module ridgeback_fre_tb;
   longint park_cycle_of [longint unsigned];
   longint replay_cycle_of [longint unsigned];
   int replay_port_of [longint unsigned];
+  int replays_of_stream [MAX_STREAMS];
 
   function automatic logic [35:0] random_page(bit miss);
     if (miss || (faulted_page_permille > 0 && $urandom_range(0, 999) < faulted_page_permille))
@@ -303,6 +306,10 @@ module ridgeback_fre_tb;
         int stream = first_stream + $urandom_range(0, active_streams - 1);
         bit miss = $urandom_range(0, 999) < miss_permille;
         bit write = $urandom_range(0, 999) < write_permille;
+        if (rotate_streams) begin
+          stream = first_stream + rotation_next % active_streams;
+          rotation_next++;
+        end
         void'(requests.push(stream % stream_count, miss, write, random_page(miss), divert_all, -1, 0));
       end
   endfunction
@@ -428,9 +435,16 @@ module ridgeback_fre_tb;
     return command;
   endfunction
 
+  logic [127:0] records_log [$];
+  longint last_resume_transfer;
+  bit host_ignores [logic [35:0]];
+
   function automatic void host_record(logic [127:0] record, longint t);
     records_taken_total++;
-    if (!host_auto)
+    records_log.push_back(record);
+    if (records_log.size() > 64)
+      void'(records_log.pop_front());
+    if (!host_auto || host_ignores.exists(record[35:0]))
       return;
     begin
       longint due = t + $urandom_range(host_delay_min, host_delay_max);
@@ -453,7 +467,7 @@ module ridgeback_fre_tb;
       return 1;
     if (next_cycle - last_miss_taken[page] < 8)
       return 0;
-    return park_ready_low_run >= 16 || !(park_ready_low_run > 0 && last_miss_taken[page] >= next_cycle - park_ready_low_run - 8);
+    return park_ready_low_run >= 64 || !(park_ready_low_run > 0 && last_miss_taken[page] >= next_cycle - park_ready_low_run - 8);
   endfunction
 
   function automatic void host_decide(longint next_cycle);
@@ -475,7 +489,7 @@ module ridgeback_fre_tb;
       if (reference.table_blocked()) begin
         if (next_cycle - last_resume_offer < 4)
           return;
-      end else if (park_ready_low_recent > 0 && park_ready_low_run < 16) begin
+      end else if (park_ready_low_recent > 0 && park_ready_low_run < 64) begin
         return;
       end
       foreach (host_queue[k])
@@ -529,6 +543,8 @@ module ridgeback_fre_tb;
   int axil_abort_id;
   int axil_ready_permille;
   longint unsigned axil_accesses;
+  int axil_taken_as_readies_fall;
+  int axil_write_order;
 
   // core register model
   typedef struct {
@@ -562,15 +578,6 @@ module ridgeback_fre_tb;
     endpoint_now = endpoint_at(NEVER);
   endfunction
 
-  function automatic int unsigned endpoint_mask(longint first, longint last);
-    int unsigned mask = 0;
-    mask |= 1 << endpoint_at(first);
-    foreach (endpoint_history[k])
-      if (endpoint_history[k].from_cycle > first && endpoint_history[k].from_cycle <= last)
-        mask |= 1 << endpoint_history[k].value;
-    return mask;
-  endfunction
-
   // a write reaches the core at the first clk edge after the edge that took it
   function automatic void axil_write_landed(axil_command_t command, longint t);
     if (command.address[11:2] == REG_CONTROL[11:2] && command.strobe[0])
@@ -579,14 +586,21 @@ module ridgeback_fre_tb;
       phase_error_expected = 0;
   endfunction
 
+  // readies fall at axil edge 3 after the pin, the reset acts at edge 4
   function automatic bit axil_transfer_forbidden(longint t);
-    if (axil_pin_low && axil_edges_since_fall >= 3)
+    if (axil_pin_low && axil_edges_since_fall >= 4)
       return 1;
     if (!axil_pin_low && axil_rise > axil_fall && axil_rise > -1000 && axil_edges_since_rise <= 3)
       return 1;
     if (core_fall > -1000 && core_axil_edges >= 2 && (core_pin_low || core_rise < core_fall || t <= core_rise + 4))
       return 1;
     return 0;
+  endfunction
+
+  function automatic bit axil_slave_in_reset();
+    if (axil_pin_low && axil_edges_since_fall >= 5)
+      return 1;
+    return !axil_pin_low && axil_rise > axil_fall && axil_rise > -1000 && axil_edges_since_rise <= 3;
   endfunction
 
   function automatic void axil_finish(int id, bit aborted);
@@ -621,8 +635,14 @@ module ridgeback_fre_tb;
     if ((aw || w || ar) && axil_transfer_forbidden(t))
       fail($sformatf("axil: %s%s%s taken while its reset or the core reset holds the readies low",
                      aw ? "awvalid " : "", w ? "wvalid " : "", ar ? "arvalid" : ""));
+    if (axil_slave_in_reset() && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
+      fail($sformatf("axil: response on offer (bvalid %b rvalid %b) after the AXI4-Lite reset was applied (axil edge %0d after rst_axil_n %s in cycle %0d)",
+                     axil_bvalid, axil_rvalid, axil_pin_low ? axil_edges_since_fall : axil_edges_since_rise,
+                     axil_pin_low ? "fell" : "rose", axil_pin_low ? axil_fall : axil_rise));
     if (aw || w || ar || b || r)
       last_progress = t;
+    if ((aw || w || ar) && axil_pin_low && axil_edges_since_fall == 3)
+      axil_taken_as_readies_fall++;
 
     // responses of an access dropped by the AXI4-Lite reset
     if ((b || r) && axil_abort_id >= 0 && axil_edges_since_fall <= 4 && axil_fall > axil_rise - 1) begin
@@ -673,8 +693,8 @@ module ridgeback_fre_tb;
         fail($sformatf("axil: %s response with no access in flight", b ? "write" : "read"));
     end
 
-    // the AXI4-Lite reset drops the access in flight
-    if (axil_pin_low && axil_edges_since_fall >= 2 && axil_active_valid) begin
+    // reset drops the access in flight
+    if (axil_pin_low && axil_edges_since_fall >= 3 && axil_active_valid) begin
       axil_abort_id = axil_active_id;
       axil_finish(axil_active_id, 1);
     end
@@ -682,7 +702,7 @@ module ridgeback_fre_tb;
       axil_abort_id = -1;
 
     // next access
-    if (!axil_active_valid && axil_queue.size() > 0 && !(axil_pin_low && axil_edges_since_fall >= 2)) begin
+    if (!axil_active_valid && axil_queue.size() > 0 && !(axil_pin_low && axil_edges_since_fall >= 3)) begin
       axil_active = axil_queue.pop_front();
       axil_active_id = axil_queue_ids.pop_front();
       axil_active_valid = 1;
@@ -765,6 +785,7 @@ module ridgeback_fre_tb;
   always @(posedge clk) begin
     longint t;
     bit stall_now;
+    bit stall_found;
     bit core_window;
     bit axil_now;
     int s;
@@ -781,12 +802,16 @@ module ridgeback_fre_tb;
       if (core_fall > -1000 && t == core_fall + 3)
         flush_core(t);
 
-      // park ports
+      // park ports; this cycle's readies show last cycle's stall
       stall_now = 0;
-      for (int p = 0; p < PORTS; p++)
+      stall_found = checks_on && !core_resetting(t);
+      for (int p = 0; p < PORTS; p++) begin
         if (checks_on && !core_resetting(t) && park_ready[p] !== 1'b1)
           stall_now = 1;
-      reference.step(t, stall_now || park_ready_low_recent > 0);
+        if (park_ready[p] === 1'b1)
+          stall_found = 0;
+      end
+      reference.step(t - 1, stall_now || park_ready_low_recent > 0, stall_found);
       park_ready_low_recent = park_ready_low_recent > 0 ? park_ready_low_recent - 1 : 0;
       park_ready_low_run = stall_now ? park_ready_low_run + 1 : 0;
       for (int s = 0; s < stream_count; s++) begin
@@ -814,7 +839,7 @@ module ridgeback_fre_tb;
         end
       end
       if (stall_now && reference.trace)
-        $display("trace %0d: park ready %b%b%b%b, table blocked %0d", t, park_ready[3], park_ready[2], park_ready[1], park_ready[0], reference.table_blocked());
+        $display("trace %0d: park ready %b%b%b%b, table blocked %0d, %0d beats inside", t, park_ready[3], park_ready[2], park_ready[1], park_ready[0], reference.table_blocked(), reference.pending_beats());
       if (stall_now) begin
         park_ready_low_recent = 3;
         park_ready_low_cycles++;
@@ -847,6 +872,7 @@ module ridgeback_fre_tb;
           reference.replay(replay_beat[p], p, t);
           replay_cycle_of[id] = t;
           replay_port_of[id] = p;
+          replays_of_stream[s]++;
           east_arrival(s, id, $sformatf("replay%0d", p));
           replay_transfers++;
           last_progress = t;
@@ -861,7 +887,7 @@ module ridgeback_fre_tb;
           fail("fault port: valid while the core reset holds the port");
         if (fault_valid === 1'b1 && (!record_held || record_new)) begin
           if (!core_window)
-            reference.record_offered(fault_record, t, endpoint_mask(t - 4, t));
+            reference.record_offered(fault_record, t, endpoint_at(t - 1));
         end
         record_new = 0;
         if (fault_valid === 1'b1 && fault_ready) begin
@@ -885,6 +911,7 @@ module ridgeback_fre_tb;
         if (checks_on && core_window)
           fail("resume port: command taken while the core reset holds the port");
         reference.resume(resume_cmd, t);
+        last_resume_transfer = t;
         resume_offered = 0;
         resumes_sent++;
         last_progress = t;
@@ -948,8 +975,12 @@ module ridgeback_fre_tb;
     repeat (count) @(sampled);
   endtask
 
+  // beats of stopped streams that a test keeps in the buffer
+  int kept_beats;
+  logic [MAX_STREAMS-1:0] kept_streams;
+
   function automatic bit block_idle();
-    if (requests.total > 0 || reference.pending_beats() > 0 || parked_dut !== '0)
+    if (requests.total > 0 || reference.pending_beats() > kept_beats || (parked_dut & ~kept_streams) !== '0)
       return 0;
     for (int p = 0; p < PORTS; p++)
       if (offer_valid[p])
@@ -988,7 +1019,7 @@ module ridgeback_fre_tb;
     command.address = address;
     command.data = data;
     command.strobe = strobe;
-    command.order = $urandom_range(0, 2);
+    command.order = axil_write_order >= 0 ? axil_write_order : $urandom_range(0, 2);
     blank.done = 0;
     blank.aborted = 0;
     blank.address_taken = 0;
@@ -1082,8 +1113,10 @@ module ridgeback_fre_tb;
     end
     if (stall_read > park_ready_low_cycles)
       fail($sformatf("STALL_CYCLES %0d exceeds the %0d cycles in which park ready was low", stall_read, park_ready_low_cycles));
-    if (reference.table_stall_cycles > 0 && stall_read == 0)
-      fail("STALL_CYCLES is 0 after a fault table stall");
+    // a miss that waited in a skid register is counted from one cycle early here
+    if (stall_read + reference.table_stalled_beats < reference.table_stall_cycles)
+      fail($sformatf("STALL_CYCLES %0d is below the %0d cycles in which a miss waited for a free table entry, less one for each of %0d misses",
+                     stall_read, reference.table_stall_cycles, reference.table_stalled_beats));
     $display("cycle %0d: registers checked at %s (parked %0d, replayed %0d, records %0d, resumes %0d, dropped %0d, squashed %0d, stall cycles %0d)",
              cyc, where, reference.parked_beats, reference.replayed_beats, reference.records_taken,
              reference.resumes_matched, reference.resumes_dropped, squashed_read, stall_read);
@@ -1149,6 +1182,10 @@ module ridgeback_fre_tb;
     $display("summary: %0d cycles, parked %0d, replayed %0d, direct %0d, opened %0d, merged %0d, records %0d, resumes sent %0d, flushed %0d, axil accesses %0d, unexplained stall cycles %0d",
              cyc, park_transfers, replay_transfers, direct_requests, reference.total_opened, reference.total_merged,
              reference.total_records, resumes_sent, reference.total_flushed, axil_accesses, unexplained_stall_cycles);
+    if (reference.stall_disagreements > 0)
+      $display("park decisions where the model found a table stall and the block parked: %0d", reference.stall_disagreements);
+    if (axil_taken_as_readies_fall > 0)
+      $display("axil transfers taken at the edge where the readies fell: %0d", axil_taken_as_readies_fall);
     if (why != "")
       $display("BENCH FAIL: run stopped early (%s)", why);
     else if (errors + reference.errors > 0)
@@ -1186,7 +1223,7 @@ module ridgeback_fre_tb;
     end
   endtask
 
-  // defaults
+  // defaults; a full buffer is left to the stall run, where no resume meets an undecided miss
   task automatic set_traffic_defaults();
     active_streams = 48;
     first_stream = 0;
@@ -1197,9 +1234,11 @@ module ridgeback_fre_tb;
     faulted_page_permille = 100;
     requests.alias_permille = 0;
     divert_all = 0;
+    rotate_streams = 0;
+    rotation_next = 0;
     generate_on = 0;
     pending_limit = 64;
-    buffer_limit = BUFFER_ENTRIES + 64;
+    buffer_limit = 1200;
     replay_ready_permille[0] = 1000;
     replay_ready_permille[1] = 1000;
     fault_ready_permille = 1000;
@@ -1309,8 +1348,70 @@ module ridgeback_fre_tb;
              cyc, replay_latency, count, port_count[0], port_count[1]);
   endtask
 
+  // six beats of one stream alone, in every stream
+  task automatic lone_stream_cadence();
+    int gaps [longint];
+    for (int stream = 0; stream < stream_count; stream++) begin
+      longint unsigned ids [$];
+      longint base;
+      wait_idle(2000, "cadence");
+      base = cyc + 3;
+      for (int k = 0; k < 6; k++)
+        ids.push_back(requests.push(stream, 0, 0, clean_pages[k % 4], 1, k % PORTS, base + k / PORTS));
+      wait_replayed(ids[5], 200);
+      for (int k = 1; k < 6; k++) begin
+        longint gap = replay_cycle_of[ids[k]] - replay_cycle_of[ids[k - 1]];
+        gaps[gap] = gaps.exists(gap) ? gaps[gap] + 1 : 1;
+        if (gap != 7)
+          fail($sformatf("stream %0d alone: beats %0d and %0d replayed %0d cycles apart, expected 7", stream, k - 1, k, gap));
+      end
+    end
+    $display("cycle %0d: one stream alone, %0d streams, replay gaps of 7 cycles: %0d", cyc, stream_count,
+             gaps.exists(7) ? gaps[7] : 0);
+  endtask
+
+  // each role picks the first stream after its own last pick: a lone stream goes to the leader,
+  // and of beats released together the leader takes one and the follower another
+  task automatic round_robin_order();
+    for (int k = 0; k < 10; k++) begin
+      longint unsigned lone;
+      longint unsigned pair [2];
+      longint unsigned trio [3];
+      longint base;
+      wait_idle(2000, "round-robin");
+      lone = requests.push(3 + k, 0, 0, clean_pages[0], 1, 0, cyc + 3);
+      wait_replayed(lone, 100);
+      wait_idle(2000, "round-robin");
+
+      // leader after 3+k, follower left at 10+k
+      base = cyc + 3;
+      pair[0] = requests.push(4 + k, 0, 0, clean_pages[1], 1, 0, base);
+      pair[1] = requests.push(10 + k, 0, 0, clean_pages[2], 1, 1, base);
+      wait_replayed(pair[0], 100);
+      wait_replayed(pair[1], 100);
+      wait_idle(2000, "round-robin");
+      if (replay_cycle_of[pair[0]] != replay_cycle_of[pair[1]])
+        fail($sformatf("round-robin: streams %0d and %0d released together replayed in cycles %0d and %0d, expected one cycle",
+                       4 + k, 10 + k, replay_cycle_of[pair[0]], replay_cycle_of[pair[1]]));
+
+      // leader takes 5+k, follower 20+k, and 22+k waits
+      base = cyc + 3;
+      trio[0] = requests.push(5 + k, 0, 0, clean_pages[1], 1, 0, base);
+      trio[1] = requests.push(20 + k, 0, 0, clean_pages[2], 1, 1, base);
+      trio[2] = requests.push(22 + k, 0, 0, clean_pages[3], 1, 2, base);
+      foreach (trio[j])
+        wait_replayed(trio[j], 100);
+      if (replay_cycle_of[trio[0]] != replay_cycle_of[trio[1]] || replay_cycle_of[trio[2]] <= replay_cycle_of[trio[1]])
+        fail($sformatf("round-robin: after picks of %0d and %0d, streams %0d, %0d and %0d replayed in cycles %0d, %0d and %0d; expected the first two together",
+                       4 + k, 10 + k, 5 + k, 20 + k, 22 + k,
+                       replay_cycle_of[trio[0]], replay_cycle_of[trio[1]], replay_cycle_of[trio[2]]));
+    end
+    $display("cycle %0d: round-robin order of both roles checked from 10 pointer positions", cyc);
+  endtask
+
   // tests
   task automatic test_workload();
+    int served [MAX_STREAMS];
     longint park_start;
     longint replay_start;
     longint window_start;
@@ -1319,27 +1420,75 @@ module ridgeback_fre_tb;
     real replay_rate;
     make_pages(12, 24);
     measure_latency(48);
+    lone_stream_cadence();
+    round_robin_order();
 
-    // the window carries only diverted beats on clean pages, so the figures measure the datapath
+    // diverted beats on clean pages, streams in turn: one cycle's four tails then sit in
+    // four banks and no link queue fills, which random streams do now and then
     divert_all = 1;
+    rotate_streams = 1;
     miss_permille = 0;
     faulted_page_permille = 0;
     active_streams = stream_count < 48 ? stream_count : 48;
     request_permille = 1000;
     requests_per_cycle = 4;
-    pending_limit = 256;
+    pending_limit = 4;
     generate_on = 1;
     wait_cycles(150);
     park_start = park_transfers;
     replay_start = replay_transfers;
     window_start = cyc;
+    for (int s = 0; s < stream_count; s++)
+      served[s] = replays_of_stream[s];
     wait_cycles(window);
     park_rate = real'(park_transfers - park_start) / real'(window);
     replay_rate = real'(replay_transfers - replay_start) / real'(window);
     $display("cycle %0d: workload window of %0d cycles from cycle %0d", cyc, window, window_start);
     $display("FIGURE park_beats_per_cycle %0.3f", park_rate);
     $display("FIGURE replay_beats_per_cycle %0.3f", replay_rate);
+
+    // round-robin share per stream
+    begin
+      int fewest = window;
+      int most = 0;
+      int share = (replay_transfers - replay_start) / active_streams;
+      for (int s = 0; s < active_streams; s++) begin
+        served[s] = replays_of_stream[s] - served[s];
+        fewest = served[s] < fewest ? served[s] : fewest;
+        most = served[s] > most ? served[s] : most;
+      end
+      $display("cycle %0d: replays per stream in the window from %0d to %0d, %0d on average", cyc, fewest, most, share);
+      if (fewest < share - 3 || most > share + 3)
+        fail($sformatf("replay is not round-robin: backlogged streams took from %0d to %0d beats in the window, %0d on average",
+                       fewest, most, share));
+    end
+
+    // one port at a time, so one slot takes both roles in turn; streams bound to the held port sit out
+    for (int port = 0; port < 2; port++) begin
+      int fewest = window;
+      int most = 0;
+      int counted = 0;
+      replay_ready_permille[1 - port] = 0;
+      wait_cycles(60);
+      for (int s = 0; s < stream_count; s++)
+        served[s] = replays_of_stream[s];
+      wait_cycles(320);
+      for (int s = 0; s < active_streams; s++) begin
+        served[s] = replays_of_stream[s] - served[s];
+        if (served[s] > 0) begin
+          counted++;
+          fewest = served[s] < fewest ? served[s] : fewest;
+          most = served[s] > most ? served[s] : most;
+        end
+      end
+      $display("cycle %0d: replay%0d alone, %0d streams served from %0d to %0d beats each", cyc, port, counted, fewest, most);
+      if (most - fewest > 3)
+        fail($sformatf("replay%0d alone is not round-robin: backlogged streams took from %0d to %0d beats", port, fewest, most));
+      replay_ready_permille[1 - port] = 1000;
+      wait_cycles(60);
+    end
     generate_on = 0;
+    rotate_streams = 0;
     wait_idle(3000, "workload drain");
     check_registers("workload window");
 
@@ -1359,8 +1508,6 @@ module ridgeback_fre_tb;
   task automatic test_random();
     int rounds = 14;
 
-    // a full buffer is left to the stall run, where no resume meets an undecided miss
-    buffer_limit = 1200;
     make_pages($urandom_range(4, 24), 16);
     for (int round = 0; round < rounds; round++) begin
       active_streams = $urandom_range(32, stream_count);
@@ -1465,8 +1612,10 @@ module ridgeback_fre_tb;
     generate_on = 1;
     host_delay_min = 5;
     host_delay_max = 60;
-    for (int kind = 0; kind < 2; kind++)
+    // three write orders, then reads
+    for (int kind = 0; kind < 4; kind++)
       for (int offset = 0; offset < 12; offset++) begin
+        bit write = kind < 3;
         axil_result_t result;
         axil_result_t after;
         int id;
@@ -1474,10 +1623,9 @@ module ridgeback_fre_tb;
         int value = $urandom_range(0, 15);
         longint start;
         wait_cycles($urandom_range(20, 120));
-        if (kind == 0)
-          id = axil_issue(1, REG_CONTROL, 32'(value), 4'b0001);
-        else
-          id = axil_issue(0, REG_CONTROL, 0, 0);
+        axil_write_order = write ? kind : -1;
+        id = axil_issue(write, REG_CONTROL, 32'(value), write ? 4'b0001 : 4'b0000);
+        axil_write_order = -1;
         while (axil_results[id].start_cycle < 0)
           @(sampled);
         start = axil_results[id].start_cycle;
@@ -1490,22 +1638,22 @@ module ridgeback_fre_tb;
         if (core && !axil) begin
           if (result.aborted || result.response !== 2'b00)
             fail($sformatf("reset offset %0d: %s of CONTROL taken before the core reset got resp %0d",
-                           offset, kind == 0 ? "write" : "read", result.response));
-          if (kind == 1 && result.read_data[3:0] !== 4'(endpoint_at(result.taken_cycle)))
+                           offset, write ? "write" : "read", result.response));
+          if (!write && result.read_data[3:0] !== 4'(endpoint_at(result.taken_cycle)))
             fail($sformatf("reset offset %0d: CONTROL read across the core reset gave %0d, expected %0d",
                            offset, result.read_data[3:0], endpoint_at(result.taken_cycle)));
         end
         if (!result.aborted && result.response !== 2'b00)
-          fail($sformatf("reset offset %0d: %s of CONTROL completed with resp %0d", offset, kind == 0 ? "write" : "read", result.response));
+          fail($sformatf("reset offset %0d: %s of CONTROL completed with resp %0d", offset, write ? "write" : "read", result.response));
         if (after.aborted || after.response !== 2'b00)
           fail($sformatf("reset offset %0d: read of CONTROL issued right after the reset got resp %0d", offset, after.response));
         else if (after.read_data[3:0] !== 4'(endpoint_at(after.taken_cycle)))
           fail($sformatf("reset offset %0d: CONTROL reads %0d after the reset, expected %0d (%s)",
                          offset, after.read_data[3:0], endpoint_at(after.taken_cycle),
-                         kind == 0 ? (result.write_landed ? "the write was taken" : "the write was not taken") : "read"));
+                         write ? (result.write_landed ? "the write was taken" : "the write was not taken") : "read"));
         if (offset % 4 == 0)
           $display("cycle %0d: %s reset at offset %0d of a %s, access %s", cyc,
-                   core && axil ? "both" : core ? "core" : "axil", offset, kind == 0 ? "write" : "read",
+                   core && axil ? "both" : core ? "core" : "axil", offset, write ? "write" : "read",
                    result.aborted ? "dropped" : "completed");
       end
     min_replays = 200;
@@ -1514,32 +1662,72 @@ module ridgeback_fre_tb;
   endtask
 
   // park into a stream while its only entry is between grant and page check
+  // the lowest 72 entries of every bank held by stopped streams, so new entries have bit 6 set
+  task automatic fill_low_entries(logic [35:0] page);
+    longint base;
+    wait_idle(2000, "fill");
+    host_ignores[page] = 1;
+    base = cyc + 3;
+    for (int k = 0; k < 72 * 8; k++)
+      void'(requests.push(stream_count - 4 + k % PORTS, k < PORTS, 0, k < PORTS ? page : clean_pages[3], 1, k % PORTS, base + k / PORTS));
+    for (int s = stream_count - 4; s < stream_count; s++)
+      kept_streams[s] = 1;
+    kept_beats = 72 * 8;
+    wait_idle_parks(400);
+  endtask
+
   task automatic test_late_append();
+    logic [35:0] kept_page = fresh_page();
     int trials = 0;
+    bit reached [3][7];
     make_pages(4, 16);
+    foreach (reached[v, k])
+      reached[v][k] = 0;
     measure_latency(8);
     host_delay_min = 5;
     host_delay_max = 20;
+    // with high entry numbers, every park port and both grant slots at each offset
     for (int variant = 0; variant < 3; variant++)
-      for (int d = 0; d <= replay_latency + 3; d++) begin
-        int stream = $urandom_range(0, stream_count - 1);
-        longint first = cyc + 3;
-        longint unsigned a;
-        longint unsigned b;
-        wait_idle(2000, "late append");
-        first = cyc + 3;
-        a = requests.push(stream, 0, 0, clean_pages[0], 1, d == 0 ? 0 : $urandom_range(0, 3), first);
-        b = requests.push(stream, variant == 1, $urandom_range(0, 1), variant == 1 ? fresh_page() : clean_pages[1],
-                         1, d == 0 ? 1 : $urandom_range(0, 3), first + d);
-        if (variant == 2)
-          void'(requests.push(stream, 0, 0, clean_pages[2], 1, -1, first + d + 1));
-        wait_parked(b, 200);
-        if (park_cycle_of[a] != first || park_cycle_of[b] != first + d)
-          fail($sformatf("late append: beats of stream %0d parked in cycles %0d and %0d, planned %0d and %0d",
-                         stream, park_cycle_of[a], park_cycle_of[b], first, first + d));
-        wait_idle(2000, "late append");
-        trials++;
-      end
+      for (int d = 0; d <= replay_latency + 3; d++)
+        for (int lane = 0; lane < (variant == 0 ? 1 : 8); lane++) begin
+          int stream = $urandom_range(0, stream_count - 5);
+          int second_port = variant == 0 ? (d == 0 ? 1 : $urandom_range(0, 3)) : (d == 0 ? 1 + lane % 3 : lane % 4);
+          longint first;
+          longint unsigned a;
+          longint unsigned b;
+          if (variant == 1 && d == 0 && lane == 0)
+            fill_low_entries(kept_page);
+          wait_idle(2000, "late append");
+          first = cyc + 3;
+          if (variant > 0 && first % 2 != lane / 4)
+            first++;
+          a = requests.push(stream, 0, 0, clean_pages[0], 1, d == 0 ? 0 : $urandom_range(0, 3), first);
+          b = requests.push(stream, variant == 1, $urandom_range(0, 1), variant == 1 ? fresh_page() : clean_pages[1],
+                           1, second_port, first + d);
+          if (variant == 2)
+            void'(requests.push(stream, 0, 0, clean_pages[2], 1, -1, first + d + 1));
+          wait_parked(b, 200);
+          if (park_cycle_of[a] != first || park_cycle_of[b] != first + d)
+            fail($sformatf("late append: beats of stream %0d parked in cycles %0d and %0d, planned %0d and %0d",
+                           stream, park_cycle_of[a], park_cycle_of[b], first, first + d));
+          wait_idle(2000, "late append");
+          trials++;
+
+          // grant offset of the second beat's A1
+          begin
+            longint offset = park_cycle_of[b] + 1 - (replay_cycle_of[a] - 7);
+            if (offset >= 0 && offset <= 6)
+              reached[variant][offset] = 1;
+          end
+        end
+    foreach (reached[v, k])
+      if (!reached[v][k])
+        fail($sformatf("late append: variant %0d never chained a park %0d cycles after the grant", v, k));
+    host_ignores.delete(kept_page);
+    kept_beats = 0;
+    kept_streams = '0;
+    host_schedule(resume_command(entry_of_page(kept_page), kept_page), cyc + 1, 0);
+    wait_idle(3000, "late append");
     $display("cycle %0d: late append, %0d trials over offsets 0 to %0d", cyc, trials, replay_latency + 3);
     min_replays = 80;
     min_records = 10;
@@ -1626,6 +1814,7 @@ module ridgeback_fre_tb;
                      stream_count - 17, last_transfer - first_transfer));
 
     // full buffer, every stream still stopped on the common page
+    buffer_limit = BUFFER_ENTRIES + 64;
     divert_all = 1;
     miss_permille = 0;
     faulted_page_permille = 0;
@@ -1645,9 +1834,137 @@ module ridgeback_fre_tb;
     host_schedule(resume_command(entry_of_page(common_page), common_page), cyc + 2, 1);
     host_auto = 1;
     wait_idle(6000, "full buffer");
+    bank_reuse();
+    link_backlog();
     min_replays = 2000;
     min_records = 20;
     min_accesses = 10;
+  endtask
+
+  // CE1 bursts: two beats, then one to three
+  task automatic bank_reuse_burst(int first, int timeout);
+    for (int second = 1; second <= 3; second++) begin
+      longint planned;
+      longint unsigned ids [$];
+      int streams [5];
+      bit reversed;
+      for (int k = 0; k < 5; k++)
+        streams[k] = first + k;
+      if ($urandom_range(0, 1))
+        streams[2] = streams[$urandom_range(0, 1)];
+      reversed = $urandom_range(0, 1);
+      planned = cyc + 3;
+      ids.push_back(requests.push(streams[0], 0, 0, clean_pages[0], 1, 0, planned));
+      ids.push_back(requests.push(streams[1], 0, 0, clean_pages[1], 1, 1, planned));
+      for (int k = 0; k < second; k++)
+        ids.push_back(requests.push(streams[2 + k], 0, 0, clean_pages[2], 1, reversed ? 3 - k : k, planned + 1));
+      foreach (ids[k]) begin
+        wait_replayed(ids[k], timeout);
+        if (park_cycle_of[ids[k]] != planned + (k < 2 ? 0 : 1))
+          fail($sformatf("bank reuse: beat %0d parked in cycle %0d, planned %0d", k, park_cycle_of[ids[k]], planned + (k < 2 ? 0 : 1)));
+      end
+      wait_cycles(8);
+    end
+  endtask
+
+  // CE1 with a buffer filled unevenly
+  task automatic bank_reuse();
+    logic [35:0] even_page = fresh_page();
+    logic [35:0] odd_page = fresh_page();
+    logic [31:0] data;
+    logic [1:0] response;
+    int fill = BUFFER_ENTRIES - 8;
+    longint base;
+    host_auto = 0;
+    wait_idle(2000, "bank reuse");
+    bank_reuse_burst(16, 200);
+    wait_idle(2000, "bank reuse");
+
+    // with no read and no stall the pick pointer turns by four a cycle, so even cycles
+    // fill four banks and odd cycles the other four
+    base = cyc + 3;
+    for (int c = 0; c < fill / PORTS; c++)
+      for (int p = 0; p < PORTS; p++) begin
+        int stream = (c % 2) * 8 + ((c / 2) % 2) * 4 + p;
+        void'(requests.push(stream, c < 4, 0, c < 4 ? (c % 2 ? odd_page : even_page) : clean_pages[3], 1, p, base + c));
+      end
+    wait_idle_parks(fill);
+    wait_cycles(20);
+    axil_read(REG_STATUS, data, response);
+    if (data[27:16] !== 12'(BUFFER_ENTRIES - fill) || data[12:8] !== 5'd2)
+      fail($sformatf("bank reuse: STATUS %h after %0d beats parked into stopped streams, expected %0d free entries and 2 table entries",
+                     data, fill, BUFFER_ENTRIES - fill));
+    if (park_cycle_of[requests.next_id - 1] != base + fill / PORTS - 1)
+      $display("cycle %0d: bank reuse fill stalled, last beat parked in cycle %0d, planned %0d", cyc,
+               park_cycle_of[requests.next_id - 1], base + fill / PORTS - 1);
+
+    // one free entry a bank
+    bank_reuse_burst(16, 400);
+
+    // even banks drain under new parks
+    host_schedule(resume_command(entry_of_page(even_page), even_page), cyc + 1, 0);
+    first_stream = 16;
+    active_streams = stream_count - 16;
+    divert_all = 1;
+    miss_permille = 0;
+    faulted_page_permille = 0;
+    request_permille = 1000;
+    requests_per_cycle = 4;
+    pending_limit = 64;
+    generate_on = 1;
+    wait_cycles(600);
+    generate_on = 0;
+    host_schedule(resume_command(entry_of_page(odd_page), odd_page), cyc + 1, 0);
+    host_auto = 1;
+    wait_idle(6000, "bank reuse");
+    first_stream = 0;
+    $display("cycle %0d: bank reuse with a buffer filled unevenly done", cyc);
+  endtask
+
+  // link bypass behind granted tails
+  task automatic link_backlog();
+    int tails = 24;
+    for (int phase = 0; phase < 8; phase++) begin
+      logic [35:0] hold_page = fresh_page();
+      logic [35:0] filler_page = fresh_page();
+      int tail_port = phase % PORTS;
+      int tail_parity = phase / PORTS;
+      bit filler_seen [8];
+      longint base;
+      longint unsigned chained [$];
+      host_auto = 0;
+      wait_idle(3000, "link backlog");
+      foreach (filler_seen[f])
+        filler_seen[f] = 0;
+
+      // with the pointer turning by four a cycle, one port of every other cycle lands in one
+      // bank; 216 beats a phase bring the pointer back, so the phases take each bank once
+      base = cyc + 3;
+      for (int c = 0; c < 2 * tails; c++)
+        for (int p = 0; p < PORTS; p++)
+          if (c % 2 == tail_parity && p == tail_port) begin
+            void'(requests.push(8 + c / 2, 1, 0, hold_page, 1, p, base + c));
+          end else begin
+            int filler = (c % 2) * 4 + p;
+            void'(requests.push(filler, !filler_seen[filler], 0, filler_seen[filler] ? clean_pages[p] : filler_page,
+                                1, p, base + c));
+            filler_seen[filler] = 1;
+          end
+      wait_idle_parks(400);
+      wait_cycles(6);
+
+      // chain behind every tail, then release
+      base = cyc + 3;
+      for (int k = 0; k < tails; k++)
+        chained.push_back(requests.push(8 + k, 0, 0, clean_pages[k % 4], 1, k % PORTS, base));
+      host_schedule(resume_command(entry_of_page(hold_page), hold_page), base + 4 + phase % 4, 1);
+      foreach (chained[k])
+        wait_replayed(chained[k], 400);
+      host_schedule(resume_command(entry_of_page(filler_page), filler_page), cyc + 1, 1);
+      host_auto = 1;
+      wait_idle(3000, "link backlog");
+    end
+    $display("cycle %0d: link backlog behind granted tails done in 8 phases", cyc);
   endtask
 
   task automatic wait_idle_parks(int timeout);
@@ -1729,9 +2046,197 @@ module ridgeback_fre_tb;
         fail($sformatf("SQUASHED_BEATS rose by %0d over the page check races, expected %0d",
                        squash_end - squash_start, squash_expected));
     end
+    dr3_early_resume();
+    dr11_store_behind_load();
+    squash_every_stream();
     min_replays = 50;
     min_records = 30;
     min_accesses = 10;
+  endtask
+
+
+  task automatic counter_read(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response !== 2'b00)
+      fail($sformatf("axil: read of %h gave resp %0d", address, response));
+  endtask
+
+  // DR3 early resume
+  task automatic dr3_early_resume();
+    for (int kind = 0; kind < 2; kind++)
+      for (int e = -1; e <= 3; e++) begin
+        logic [35:0] page = fresh_page();
+        int stream = $urandom_range(0, stream_count - 1);
+        longint unsigned id;
+        longint records_before;
+        longint planned;
+        logic [31:0] resumes_before;
+        logic [31:0] dropped_before;
+        logic [31:0] resumes_after;
+        logic [31:0] dropped_after;
+        int expected_records;
+        host_auto = 0;
+        wait_idle(2000, "early resume");
+        counter_read(REG_RESUMES, resumes_before);
+        counter_read(REG_RESUMES_DROPPED, dropped_before);
+        records_before = records_taken_total;
+        planned = cyc + 12;
+        id = requests.push(stream, 1, kind == 0, page, 1, 0, planned);
+
+        // an empty table opens index 0
+        host_schedule(resume_command(0, page), planned + e, 1);
+        wait_parked(id, 100);
+        if (park_cycle_of[id] != planned)
+          fail($sformatf("early resume: miss parked in cycle %0d, planned %0d", park_cycle_of[id], planned));
+        wait_cycles(6);
+        if (last_resume_transfer != planned + e)
+          fail($sformatf("early resume: resume taken in cycle %0d, planned %0d", last_resume_transfer, planned + e));
+        if (e >= 0 && reference.lowest_match(page, kind == 0) >= 0)
+          fail("early resume: reference kept the entry open");
+
+        // early resume dropped, answer the record
+        if (e < 0) begin
+          wait_records(records_before + 1, 200);
+          host_schedule(resume_command(int'(records_log[$][39:36]), page), cyc + 2, 0);
+        end
+        wait_replayed(id, 300);
+        wait_cycles(20);
+        expected_records = e < 0 ? 1 : e == 0 ? 0 : 1;
+        if (records_taken_total - records_before != expected_records)
+          fail($sformatf("early resume: %s miss with the resume taken %0d cycles after its park transfer sent %0d records, expected %0d",
+                         kind == 0 ? "store" : "load", e, records_taken_total - records_before, expected_records));
+        $display("cycle %0d: %s miss parked in cycle %0d, resume taken in cycle %0d: %0d records", cyc,
+                 kind == 0 ? "store" : " load", planned, planned + e, records_taken_total - records_before);
+        counter_read(REG_RESUMES, resumes_after);
+        counter_read(REG_RESUMES_DROPPED, dropped_after);
+        if (resumes_after - resumes_before != 1 || dropped_after - dropped_before != (e < 0 ? 1 : 0))
+          fail($sformatf("early resume: RESUMES rose by %0d and RESUMES_DROPPED by %0d, expected 1 and %0d",
+                         resumes_after - resumes_before, dropped_after - dropped_before, e < 0 ? 1 : 0));
+      end
+    host_auto = 1;
+    $display("cycle %0d: early resumes taken 1 cycle before to 3 cycles after the miss done", cyc);
+  endtask
+
+  // stop index of every stream
+  task automatic squash_every_stream();
+    logic [35:0] other_pages [3];
+    logic [35:0] page = fresh_page();
+    longint unsigned ids [$];
+    logic [31:0] squash_start;
+    logic [31:0] squash_end;
+    int index;
+    host_auto = 0;
+    wait_idle(2000, "squash every stream");
+    counter_read(REG_SQUASHED_BEATS, squash_start);
+
+    // entries 0 to 2 on other pages, then the page at index 3
+    for (int k = 0; k < 3; k++) begin
+      other_pages[k] = fresh_page();
+      void'(requests.push(k, 1, 0, other_pages[k], 1, -1, 0));
+    end
+    wait_records(records_taken_total + 3, 200);
+    void'(requests.push(3, 1, 0, page, 1, -1, 0));
+    wait_records(records_taken_total + 1, 200);
+    index = entry_of_page(page);
+    if (index != 3)
+      fail($sformatf("squash every stream: page opened index %0d, expected 3", index));
+
+    // one hit on the page in every other stream
+    for (int s = 4; s < stream_count; s++)
+      ids.push_back(requests.push(s, 0, 0, page, 1, -1, 0));
+    wait_idle_parks(500);
+    wait_cycles(80);
+    for (int k = 0; k < 3; k++)
+      host_schedule(resume_command(entry_of_page(other_pages[k]), other_pages[k]), cyc + 1 + 4 * k, 0);
+    wait_cycles(80);
+    foreach (ids[k])
+      if (replay_cycle_of.exists(ids[k]))
+        fail($sformatf("squash every stream: hit of stream %0d replayed in cycle %0d while index %0d held its page",
+                       k + 4, replay_cycle_of[ids[k]], index));
+    counter_read(REG_SQUASHED_BEATS, squash_end);
+    if (squash_end - squash_start != ids.size())
+      fail($sformatf("squash every stream: SQUASHED_BEATS rose by %0d, expected %0d (each hit once)",
+                     squash_end - squash_start, ids.size()));
+
+    host_schedule(resume_command(index, page), cyc + 1, 0);
+    foreach (ids[k])
+      wait_replayed(ids[k], 150);
+    host_auto = 1;
+    wait_idle(2000, "squash every stream");
+    $display("cycle %0d: hits of %0d streams stopped on index %0d and released by its resume", cyc, ids.size(), index);
+  endtask
+
+  // DR11 store behind a load
+  task automatic dr11_store_behind_load();
+    for (int variant = 0; variant < 3; variant++) begin
+      logic [35:0] page = fresh_page();
+      int load_stream = $urandom_range(0, stream_count / 2 - 1);
+      int store_stream = stream_count / 2 + $urandom_range(0, stream_count / 2 - 1);
+      longint unsigned load_id;
+      longint unsigned store_id;
+      longint records_before;
+      longint planned;
+      logic [31:0] squash_start;
+      logic [31:0] squash_end;
+      logic [127:0] load_record;
+      logic [127:0] store_record;
+      int expected_squash;
+      host_auto = 0;
+      wait_idle(2000, "store behind load");
+      counter_read(REG_SQUASHED_BEATS, squash_start);
+      records_before = records_taken_total;
+      planned = cyc + 3;
+
+      // 0: store after the load record, 1: load and store in one cycle, 2: store ahead of the load
+      load_id = requests.push(load_stream, 1, 0, page, 1, variant == 2 ? 1 : 0, planned);
+      if (variant == 0) begin
+        wait_records(records_before + 1, 200);
+        wait_cycles(5);
+        planned = cyc + 3;
+      end
+      store_id = requests.push(store_stream, 1, 1, page, 1, variant == 2 ? 0 : 1, planned);
+      wait_parked(store_id, 200);
+      wait_records(records_before + (variant == 2 ? 1 : 2), 200);
+      wait_cycles(10);
+      if (variant == 2) begin
+        store_record = records_log[$];
+        if (records_taken_total - records_before != 1 || store_record[47] !== 1'b1)
+          fail($sformatf("store behind load: store and load in one cycle, store first, gave %0d records (last write %b), expected one write record",
+                         records_taken_total - records_before, store_record[47]));
+        host_schedule(resume_command(int'(store_record[39:36]), page), cyc + 1, 0);
+        expected_squash = 0;
+      end else begin
+        load_record = records_log[$ - 1];
+        store_record = records_log[$];
+        if (records_taken_total - records_before != 2 || load_record[47] !== 1'b0 || store_record[47] !== 1'b1
+            || load_record[39:36] == store_record[39:36] || int'(store_record[46:40]) != store_stream)
+          fail($sformatf("store behind load: %0d records, load record write %b index %0d, store record write %b index %0d stream %0d, expected a write record of stream %0d with its own index",
+                         records_taken_total - records_before, load_record[47], load_record[39:36],
+                         store_record[47], store_record[39:36], store_record[46:40], store_stream));
+
+        // the load is released and held back again by the write entry on its page
+        host_schedule(resume_command(int'(load_record[39:36]), page), cyc + 1, 0);
+        wait_cycles(60);
+        if (replay_cycle_of.exists(store_id))
+          fail($sformatf("store behind load: store of stream %0d replayed in cycle %0d while its write entry %0d was open",
+                         store_stream, replay_cycle_of[store_id], store_record[39:36]));
+        if (replay_cycle_of.exists(load_id))
+          fail($sformatf("store behind load: load of stream %0d replayed in cycle %0d while write entry %0d held its page",
+                         load_stream, replay_cycle_of[load_id], store_record[39:36]));
+        host_schedule(resume_command(int'(store_record[39:36]), page), cyc + 1, 0);
+        expected_squash = 1;
+      end
+      wait_replayed(store_id, 300);
+      wait_replayed(load_id, 300);
+      wait_idle(2000, "store behind load");
+      counter_read(REG_SQUASHED_BEATS, squash_end);
+      if (squash_end - squash_start != expected_squash)
+        fail($sformatf("store behind load, variant %0d: SQUASHED_BEATS rose by %0d, expected %0d",
+                       variant, squash_end - squash_start, expected_squash));
+    end
+    host_auto = 1;
+    $display("cycle %0d: store misses behind load entries done", cyc);
   endtask
 
   // drain streams while diverted beats are in flight or held by a stall
@@ -1890,6 +2395,10 @@ module ridgeback_fre_tb;
     axil_active_valid = 0;
     axil_abort_id = -1;
     axil_accesses = 0;
+    axil_taken_as_readies_fall = 0;
+    axil_write_order = -1;
+    kept_beats = 0;
+    kept_streams = '0;
     endpoint_now = 0;
     phase_error_expected = 0;
     phase_error_settle = 0;
@@ -1905,6 +2414,7 @@ module ridgeback_fre_tb;
     end
     for (int s = 0; s < stream_count; s++) begin
       offers_of_stream[s] = 0;
+      replays_of_stream[s] = 0;
       transfers_now[s] = 0;
       transfers_before[s] = 0;
     end
@@ -1962,7 +2472,6 @@ module ridgeback_fre_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     reference.trace = $test$plusargs("trace");
-    void'($value$plusargs("resume_delay=%d", reference.resume_delay));
     set_traffic_defaults();
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
@@ -1975,9 +2484,9 @@ module ridgeback_fre_tb;
       "reset_core": test_resets(1, 0);
       "reset_axil": test_resets(0, 1);
       "reset_both": test_resets(1, 1);
-      "late_append": test_late_append();
-      "stall": test_stall();
-      "resume_race": test_resume_race();
+      "late_append": test_late_append();        // DR1, grant offsets 0 to 6
+      "stall": test_stall();                    // DR2, CE1, link bypass
+      "resume_race": test_resume_race();        // DR3 races and early resume, DR11
       "parked_rule": test_parked_rule();
       "phase": test_phase();
       default: begin
