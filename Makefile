@@ -110,8 +110,11 @@ CONSTRAINT_LOGS := $(BUILD)/place/constraints_func.log $(BUILD)/place/constraint
 
 constraints: $(CONSTRAINT_LOGS)
 
-$(BUILD)/place/constraints_%.log: $(PLACE_DB) constraints/$(TOP).%.sdc flow/check_constraints.tcl
-	INPUT_DB=$(PLACE_DB) MODE=$* SDC=constraints/$(TOP).$*.sdc VT_FLAVORS="$(VT_FLAVORS)" \
+SDC_func ?= $(FUNC_SDC)
+SDC_shift ?= $(SHIFT_SDC)
+
+$(BUILD)/place/constraints_%.log: $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/check_constraints.tcl FORCE
+	INPUT_DB=$(PLACE_DB) MODE=$* SDC=$(SDC_$*) VT_FLAVORS="$(VT_FLAVORS)" \
 	  $(OPENROAD) -log $@.new flow/check_constraints.tcl
 	@if grep -E 'STA-0(36[0-9]|47[0-9])' $@.new; then echo "constraints: a name in the $* SDC matches nothing"; exit 1; fi
 	mv $@.new $@
@@ -126,13 +129,13 @@ early: $(PLACE_DB)
 
 # continuous integration
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
 	$(MAKE) place REPAIR_SETUP=0
 	$(MAKE) constraints check_floorplan early
 
 # bench and model
 test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
 
 model:
 	$(MAKE) -C model model
