@@ -121,9 +121,12 @@ Banks are picked in order of preference: banks whose free count is at least
 64 come first, starting from a pointer that moves on by the number of picks,
 then the others in the same rotation (the order key is the pair of "free count
 below 64" and the bank's distance from the pointer). The free count of a bank
-takes its writes from the A1 register, a cycle late. The free map of each bank
-is 256 bits, and each bank also holds a reserved free entry and a spare
-outside its map, so A1 uses a register and needs no search. At every edge at
+takes its writes from the A1 register, a cycle late. The order of all eight
+banks is a register. It is worked out a cycle ahead from the next free counts
+for each number of picks from zero to four, and the number of picks selects
+one at the edge, so A1 only counts the open banks off along it. The free map
+of each bank is 256 bits, and each bank also holds a reserved free entry and a
+spare outside its map, so A1 uses a register and needs no search. At every edge at
 which the reserve or the spare is empty, the first free index of the map is
 taken out of the map into the spare, or into the reserve when that is empty
 or picked and the spare is empty. A pick moves the spare up into the reserve.

@@ -134,6 +134,19 @@ module fre_fault_reporter (
     end
   end
 
+  // port opening the k-th free entry, with the free entries known from registers
+  reg [3:0] source [0:3];
+
+  always @* begin : sources
+    integer k;
+    integer p;
+    for (k = 0; k < 4; k = k + 1) begin
+      for (p = 0; p < 4; p = p + 1) begin
+        source[k][p] = new_needed[p] && alloc_rank[p] == k[1:0];
+      end
+    end
+  end
+
   // The stop index of a miss is written by the tracker a cycle after its park, so the match vector is
   // registered and encoded in that cycle.
   reg [15:0] index_match [0:3];
@@ -165,7 +178,8 @@ module fre_fault_reporter (
 
   // free entries after this edge's opens and frees
   // The free count is taken before the opens, and the opens only select the threshold, so that the
-  // park decision reaches this register through a few gates.
+  // park decision reaches this register through a few gates. A resume frees only a valid entry, so
+  // it adds one to the count rather than going through the entry decode.
   reg [4:0] free_live;
   reg [2:0] open_total;
   reg [7:0] room_above;
@@ -174,9 +188,9 @@ module fre_fault_reporter (
     integer i;
     integer p;
     integer j;
-    free_live = 5'd0;
+    free_live = {4'd0, resume_applied};
     for (i = 0; i < 16; i = i + 1) begin
-      free_live = free_live + {4'd0, !entry_live[i]};
+      free_live = free_live + {4'd0, !entry_valid[i]};
     end
     open_total = 3'd0;
     for (p = 0; p < 4; p = p + 1) begin
@@ -201,7 +215,7 @@ module fre_fault_reporter (
   generate
     for (gi = 0; gi < 16; gi = gi + 1) begin : g_entry
       wire [3:0] opened = {alloc_mask[3][gi], alloc_mask[2][gi], alloc_mask[1][gi], alloc_mask[0][gi]};
-      wire [3:0] offered = {new_slot[3][gi], new_slot[2][gi], new_slot[1][gi], new_slot[0][gi]} & new_needed;
+      wire [3:0] offered = (source[0] & {4{free_slot[0][gi]}}) | (source[1] & {4{free_slot[1][gi]}}) | (source[2] & {4{free_slot[2][gi]}}) | (source[3] & {4{free_slot[3][gi]}});
 
       always @(posedge clk) begin
         if (reset) begin
@@ -422,6 +436,7 @@ module fre_fault_reporter (
       assert (((alloc_mask[0] | alloc_mask[1]) & alloc_mask[2]) == 16'd0);
       assert (((alloc_mask[0] | alloc_mask[1] | alloc_mask[2]) & alloc_mask[3]) == 16'd0);
       assert ((record_pending & ~entry_valid) == 16'd0);
+      assert ((freed_now & ~entry_valid) == 16'd0);
     end
   end
 

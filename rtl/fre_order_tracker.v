@@ -68,6 +68,7 @@ module fre_order_tracker #(
   reg [STREAMS-1:0] busy;
   reg [4*STREAMS-1:0] outstanding;
   reg [STREAMS-1:0] replay_port;
+  reg [STREAMS-1:0] in_flight;
   reg [STREAMS-1:0] stop_pending;
   reg [2*STREAMS-1:0] stop_port;
 
@@ -117,7 +118,6 @@ module fre_order_tracker #(
   reg [3:0] first_of_stream;
   reg [3:0] stream_live;
   reg [3:0] chain_to_tail;
-  reg [3:0] starts_stream;
   reg [10:0] port_tail [0:3];
 
   always @* begin : chaining
@@ -136,7 +136,6 @@ module fre_order_tracker #(
       first_of_stream[p] = older_same[p] == 4'd0;
       stream_live[p] = (head_live & port_select[p]) != {STREAMS{1'b0}};
       chain_to_tail[p] = a1_eligible[p] && first_of_stream[p] && stream_live[p];
-      starts_stream[p] = a1_eligible[p] && first_of_stream[p] && !stream_live[p];
       port_tail[p] = select_entry(port_select[p], tail);
     end
   end
@@ -167,6 +166,7 @@ module fre_order_tracker #(
 
   // page check of cycle 4, registered for the head move in cycle 5
   reg [STREAMS-1:0] result_select [0:1];
+  reg [6:0] result_stream [0:1];
   reg [1:0] result_tail;
 
   always @(posedge clk) begin : check_register
@@ -176,11 +176,16 @@ module fre_order_tracker #(
         result_select[g] <= {STREAMS{1'b0}};
       else
         result_select[g] <= {{(STREAMS-1){1'b0}}, check_valid[g]} << check_stream[g*7 +: 7];
+      result_stream[g] <= check_stream[g*7 +: 7];
       result_tail[g] <= select_entry({{(STREAMS-1){1'b0}}, 1'b1} << check_stream[g*7 +: 7], tail) == check_entry[g*11 +: 11];
     end
   end
 
   // head move of a passed entry
+  // Only the first beat of a stream in the cycle chains behind its tail, so at most one port settles
+  // each check, and the park decision enables the settle without selecting its entry. The checked
+  // stream has a live head, so its number stands in for the live test of the port's stream.
+  reg [3:0] settle_port [0:1];
   reg [1:0] settle;
   reg [10:0] settle_entry [0:1];
   reg [10:0] next_head [0:1];
@@ -193,10 +198,11 @@ module fre_order_tracker #(
       settle[g] = 1'b0;
       settle_entry[g] = 11'd0;
       for (p = 0; p < 4; p = p + 1) begin
-        if (park_take[p] && chain_to_tail[p] && port_tail[p] == result_entry[g*11 +: 11]) begin
+        settle_port[g][p] = a1_eligible[p] && first_of_stream[p] && port_stream[p] == result_stream[g] && port_tail[p] == result_entry[g*11 +: 11];
+        if (settle_port[g][p])
+          settle_entry[g] = settle_entry[g] | park_entry[p*11 +: 11];
+        if (settle_port[g][p] && park_take[p])
           settle[g] = 1'b1;
-          settle_entry[g] = park_entry[p*11 +: 11];
-        end
       end
       if (settle[g])
         next_head[g] = settle_entry[g];
@@ -226,6 +232,7 @@ module fre_order_tracker #(
   generate
     for (gs = 0; gs < STREAMS; gs = gs + 1) begin : g_stream
       reg [3:0] port_hit;
+      reg [3:0] port_first;
       reg starts;
       reg [10:0] start_entry;
       reg start_stop;
@@ -235,7 +242,8 @@ module fre_order_tracker #(
       reg [1:0] check_hit;
       reg [1:0] grant_hit;
 
-      // the entries are chosen without the park decision, which only enables the update
+      // The entries are chosen without the park decision, which only enables the update. The stream's
+      // own live bit stands in for the port's live test.
       always @* begin : events
         integer p;
         integer g;
@@ -247,12 +255,13 @@ module fre_order_tracker #(
         end_entry = 11'd0;
         for (p = 0; p < 4; p = p + 1) begin
           port_hit[p] = port_select[p][gs];
-          if (port_hit[p] && starts_stream[p]) begin
+          port_first[p] = port_hit[p] && a1_eligible[p] && first_of_stream[p];
+          if (port_first[p]) begin
             start_entry = park_entry[p*11 +: 11];
             start_stop = head_miss[p];
             start_port = p[1:0];
           end
-          starts = starts || (port_hit[p] && starts_stream[p] && park_take[p]);
+          starts = starts || (port_first[p] && !head_live[gs] && park_take[p]);
           if (port_hit[p] && park_take[p]) begin
             ends = 1'b1;
             end_entry = park_entry[p*11 +: 11];
@@ -290,12 +299,14 @@ module fre_order_tracker #(
           stopped[gs] <= 1'b0;
           busy[gs] <= 1'b0;
           outstanding[gs*4 +: 4] <= 4'd0;
+          in_flight[gs] <= 1'b0;
           replay_port[gs] <= 1'b0;
           parked[gs] <= 1'b0;
           stop_pending[gs] <= 1'b0;
         end else begin
           head_live[gs] <= live_next;
           outstanding[gs*4 +: 4] <= count_next;
+          in_flight[gs] <= count_next != 4'd0;
           stop_pending[gs] <= starts && start_stop;
 
           // a granted stream has a live head, so the grant need not reach this register
@@ -335,8 +346,8 @@ module fre_order_tracker #(
       end
 
       assign stream_ready[gs] = head_live[gs] && !stopped[gs] && !busy[gs];
-      assign stream_port_ok[gs] = count == 4'd0 || !replay_port[gs];
-      assign stream_port_ok[STREAMS + gs] = count == 4'd0 || replay_port[gs];
+      assign stream_port_ok[gs] = !in_flight[gs] || !replay_port[gs];
+      assign stream_port_ok[STREAMS + gs] = !in_flight[gs] || replay_port[gs];
 
       // invariants
       always @(posedge clk) begin
@@ -350,6 +361,8 @@ module fre_order_tracker #(
           assert (!(stop_pending[gs] && (starts || squashed || passed || granted)));
           assert ({1'b0, count} >= {4'd0, squashed} + {4'd0, accepted});
           assert (count <= 4'd10);
+          assert (in_flight[gs] == (count != 4'd0));
+          assert ($onehot0(settle_port[0]) && $onehot0(settle_port[1]));
         end
       end
     end

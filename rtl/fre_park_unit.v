@@ -18,8 +18,7 @@ module fre_park_unit (
   input [43:0] tail_entry,
   output [43:0] park_entry,
 
-  input [1:0] grant_valid,
-  input [5:0] grant_bank,
+  input [7:0] grant_banks,
   input [7:0] link_queue_pop,
 
   input [1:0] result_valid,
@@ -53,6 +52,43 @@ module fre_park_unit (
     end
   endfunction
 
+  function automatic [63:0] preference_order;
+    input [7:0] preferred;
+    input [2:0] pointer;
+    reg [31:0] key;
+    reg [2:0] rank;
+    integer b;
+    integer c;
+    integer i;
+    begin
+      for (b = 0; b < 8; b = b + 1) begin
+        key[b*4 +: 4] = {~preferred[b], b[2:0] - pointer};
+      end
+      preference_order = 64'd0;
+      for (b = 0; b < 8; b = b + 1) begin
+        rank = 3'd0;
+        for (c = 0; c < 8; c = c + 1) begin
+          if (key[c*4 +: 4] < key[b*4 +: 4])
+            rank = rank + 3'd1;
+        end
+        for (i = 0; i < 8; i = i + 1) begin
+          preference_order[i*8 + b] = rank == i[2:0];
+        end
+      end
+    end
+  endfunction
+
+  function automatic [4:0] thermometer4;
+    input [3:0] bits;
+    begin
+      thermometer4[0] = 1'b1;
+      thermometer4[1] = |bits;
+      thermometer4[2] = (bits[0] && (bits[1] || bits[2] || bits[3])) || (bits[1] && (bits[2] || bits[3])) || (bits[2] && bits[3]);
+      thermometer4[3] = (bits[0] && bits[1] && (bits[2] || bits[3])) || (bits[2] && bits[3] && (bits[0] || bits[1]));
+      thermometer4[4] = &bits;
+    end
+  endfunction
+
   reg [2047:0] used_map;
   reg [63:0] reserve_index;
   reg [7:0] reserve_valid;
@@ -62,6 +98,8 @@ module fre_park_unit (
   reg [2:0] bank_pointer;
   reg [31:0] link_credit;
   reg [3:0] held;
+  reg [63:0] order_bank;
+  reg links_roomy;
 
   // eligible ports
   wire any_held = |held;
@@ -70,62 +108,52 @@ module fre_park_unit (
 
   assign park_stall_live = any_held;
 
-  // banks open for writing
-  reg [7:0] bank_open;
-  reg [7:0] bank_large;
+  wire [7:0] bank_open = reserve_valid & ~grant_banks;
 
-  always @* begin : bank_state
-    integer b;
-    integer g;
-    for (b = 0; b < 8; b = b + 1) begin
-      bank_open[b] = reserve_valid[b];
-      bank_large[b] = free_count[b*9 +: 9] >= 9'd64;
-      for (g = 0; g < 2; g = g + 1) begin
-        if (grant_valid[g] && grant_bank[g*3 +: 3] == b[2:0])
-          bank_open[b] = 1'b0;
-      end
-    end
-  end
-
-  // preference rank of every open bank
-  reg [3:0] bank_key [0:7];
-  reg [2:0] bank_rank [0:7];
-  reg [3:0] open_count;
-  reg [2:0] bank_offset;
-
-  always @* begin : bank_order
-    integer b;
-    integer c;
-    for (b = 0; b < 8; b = b + 1) begin
-      bank_offset = b[2:0] - bank_pointer;
-      bank_key[b] = {~bank_large[b], bank_offset};
-    end
-    open_count = 4'd0;
-    for (b = 0; b < 8; b = b + 1) begin
-      open_count = open_count + {3'd0, bank_open[b]};
-    end
-    for (b = 0; b < 8; b = b + 1) begin
-      bank_rank[b] = 3'd0;
-      for (c = 0; c < 8; c = c + 1) begin
-        if (c != b && bank_open[c] && bank_key[c] < bank_key[b])
-          bank_rank[b] = bank_rank[b] + 3'd1;
-      end
-    end
-  end
-
-  // entries of the first four picks
+  // All eight banks are registered in order of preference, and the open ones are counted off in
+  // that order, so the picks need no compare in this cycle. The bank check takes thresholds of the
+  // open banks, two halves of four, rather than a count.
+  reg [7:0] position_open;
+  reg [10:0] position_entry [0:7];
+  reg [2:0] open_before [0:7];
+  reg [4:0] open_low;
+  reg [4:0] open_high;
+  reg [3:0] open_least;
   reg [7:0] pick_bank [0:3];
   reg [10:0] pick_entry [0:3];
 
-  always @* begin : pick_order
+  always @* begin : open_order
+    integer i;
     integer b;
     integer r;
-    for (r = 0; r < 4; r = r + 1) begin
-      pick_entry[r] = 11'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+      position_open[i] = (order_bank[i*8 +: 8] & bank_open) != 8'd0;
+      position_entry[i] = 11'd0;
       for (b = 0; b < 8; b = b + 1) begin
-        pick_bank[r][b] = bank_open[b] && bank_rank[b] == r[2:0];
-        if (pick_bank[r][b])
-          pick_entry[r] = pick_entry[r] | {b[2:0], reserve_index[b*8 +: 8]};
+        if (order_bank[i*8 + b])
+          position_entry[i] = position_entry[i] | {b[2:0], reserve_index[b*8 +: 8]};
+      end
+    end
+    open_before[0] = 3'd0;
+    for (i = 1; i < 8; i = i + 1) begin
+      open_before[i] = open_before[i-1] + {2'd0, position_open[i-1]};
+    end
+    for (r = 0; r < 4; r = r + 1) begin
+      pick_bank[r] = 8'd0;
+      pick_entry[r] = 11'd0;
+      for (i = r; i < 8; i = i + 1) begin
+        if (position_open[i] && open_before[i] == r[2:0]) begin
+          pick_bank[r] = pick_bank[r] | order_bank[i*8 +: 8];
+          pick_entry[r] = pick_entry[r] | position_entry[i];
+        end
+      end
+    end
+    open_low = thermometer4(bank_open[3:0]);
+    open_high = thermometer4(bank_open[7:4]);
+    for (r = 1; r < 5; r = r + 1) begin
+      open_least[r-1] = 1'b0;
+      for (i = 0; i <= r; i = i + 1) begin
+        open_least[r-1] = open_least[r-1] || (open_low[i] && open_high[r-i]);
       end
     end
   end
@@ -151,7 +179,7 @@ module fre_park_unit (
       table_ok[p] = !head_miss[p] || table_room[miss_rank[p]];
       port_entry[p] = pick_entry[port_rank[p]];
       port_bank_select[p] = pick_bank[port_rank[p]];
-      bank_ok[p] = open_count > {2'd0, port_rank[p]};
+      bank_ok[p] = open_least[port_rank[p]];
     end
   end
 
@@ -184,11 +212,10 @@ module fre_park_unit (
     end
   end
 
-  // link queue room, from the credits and the link writes still in the a1 register
-  reg [7:0] link_room;
+  // link writes in the a1 register per bank
   reg [2:0] link_pending [0:7];
 
-  always @* begin : link_check
+  always @* begin : link_count
     integer p;
     integer b;
     for (b = 0; b < 8; b = b + 1) begin
@@ -197,11 +224,8 @@ module fre_park_unit (
         if (link_write_valid[p] && link_write_bank[p*3 +: 3] == b[2:0])
           link_pending[b] = link_pending[b] + 3'd1;
       end
-      link_room[b] = link_credit[b*4 +: 4] >= {1'b0, link_pending[b]} + 4'd4;
     end
   end
-
-  wire links_roomy = &link_room;
 
   // park decision
   reg [3:0] take;
@@ -282,16 +306,44 @@ module fre_park_unit (
 
   // link credits
   // The counter takes the link writes from the a1 register, a cycle after their decision, so that the
-  // decision does not feed it. The writes still in the a1 register are taken off in the room check.
+  // decision does not feed it. The room check takes off the writes still in the a1 register, and is
+  // registered from the next counter and the writes going into the a1 register.
+  reg [3:0] credit_next [0:7];
+  reg [2:0] link_entering [0:7];
+  reg [4:0] room_for [0:7];
+  reg [7:0] link_room;
+
+  // the room for each count of entering writes is ready before the park decision picks one
+  always @* begin : link_room_next
+    integer p;
+    integer b;
+    integer e;
+    for (b = 0; b < 8; b = b + 1) begin
+      credit_next[b] = link_credit[b*4 +: 4] + {3'd0, link_queue_pop[b]} - {1'b0, link_pending[b]};
+      link_entering[b] = 3'd0;
+      for (p = 0; p < 4; p = p + 1) begin
+        if (take[p] && link_needed[p] && link_bank[p] == b[2:0])
+          link_entering[b] = link_entering[b] + 3'd1;
+      end
+      for (e = 0; e < 5; e = e + 1) begin
+        room_for[b][e] = credit_next[b] >= e[3:0] + 4'd4;
+      end
+      link_room[b] = room_for[b][link_entering[b]];
+    end
+  end
+
   always @(posedge clk) begin : link_credits
     integer b;
     for (b = 0; b < 8; b = b + 1) begin
-      if (reset) begin
+      if (reset)
         link_credit[b*4 +: 4] <= 4'd8;
-      end else begin
-        link_credit[b*4 +: 4] <= link_credit[b*4 +: 4] + {3'd0, link_queue_pop[b]} - {1'b0, link_pending[b]};
-      end
+      else
+        link_credit[b*4 +: 4] <= credit_next[b];
     end
+    if (reset)
+      links_roomy <= 1'b1;
+    else
+      links_roomy <= &link_room;
   end
 
   // bank pointer moves on by the number of picks
@@ -343,6 +395,9 @@ module fre_park_unit (
   end
 
   // free maps and reserved entries
+  wire [7:0] bank_fill;
+  wire [7:0] bank_large_next;
+
   genvar gb;
   generate
     for (gb = 0; gb < 8; gb = gb + 1) begin : g_bank
@@ -375,6 +430,10 @@ module fre_park_unit (
       // is empty. The refill depends on registers only, so the pick moves the spare up and touches no map bit.
       wire fill = !(reserve_valid[gb] && spare_valid[gb]) && first_found && !reset;
       wire keep_reserve = reserve_valid[gb] && !bank_picked[gb];
+      wire [8:0] free_next = free_count[gb*9 +: 9] + {8'd0, bank_freed[gb]} - {8'd0, bank_written[gb]};
+
+      assign bank_fill[gb] = fill;
+      assign bank_large_next[gb] = free_next >= 9'd64;
 
       // a reset frees every entry through the set strobes
       wire [15:0] take_row = group_first & {16{fill}};
@@ -399,7 +458,7 @@ module fre_park_unit (
             spare_valid[gb] <= spare_valid[gb] || fill;
           else
             spare_valid[gb] <= spare_valid[gb] && fill;
-          free_count[gb*9 +: 9] <= free_count[gb*9 +: 9] + {8'd0, bank_freed[gb]} - {8'd0, bank_written[gb]};
+          free_count[gb*9 +: 9] <= free_next;
         end
       end
 
@@ -411,6 +470,23 @@ module fre_park_unit (
       end
     end
   endgenerate
+
+  // preference order of the next cycle, one for each number of picks
+  reg [63:0] order_next [0:4];
+
+  always @* begin : order_candidates
+    integer n;
+    for (n = 0; n < 5; n = n + 1) begin
+      order_next[n] = preference_order(bank_large_next, bank_pointer + n[2:0]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      order_bank <= preference_order(8'hff, 3'd0);
+    else
+      order_bank <= order_next[pick_total];
+  end
 
   // free entries of the block, counted a cycle late from the a1 register
   reg [2:0] free_total;
@@ -437,13 +513,44 @@ module fre_park_unit (
   end
 
   // invariants
+  reg [7:0] listed [0:7];
+  reg [3:0] listed_key [0:7];
+
+  always @* begin : order_view
+    integer i;
+    integer b;
+    for (i = 0; i < 8; i = i + 1) begin
+      listed_key[i] = 4'd0;
+      for (b = 0; b < 8; b = b + 1) begin
+        listed[b][i] = order_bank[i*8 + b];
+        if (order_bank[i*8 + b])
+          listed_key[i] = {free_count[b*9 +: 9] < 9'd64, b[2:0] - bank_pointer};
+      end
+    end
+  end
+
   always @(posedge clk) begin : checks
     integer b;
+    integer i;
     if (!reset) begin
       for (b = 0; b < 8; b = b + 1) begin
         assert (link_credit[b*4 +: 4] <= {1'b0, link_pending[b]} + 4'd8);
         assert (!(bank_picked[b] && !bank_open[b]));
         assert (!(spare_valid[b] && !reserve_valid[b]));
+      end
+      for (i = 0; i < 4; i = i + 1) begin
+        assert (open_least[i] == ($countones(bank_open) > i));
+      end
+
+      // the order is empty only before the first reset
+      if (order_bank != 64'd0) begin
+        for (b = 0; b < 8; b = b + 1) begin
+          assert ($onehot(order_bank[b*8 +: 8]));
+          assert ($onehot(listed[b]));
+        end
+        for (i = 1; i < 8; i = i + 1) begin
+          assert (listed_key[i-1] < listed_key[i]);
+        end
       end
     end
   end

@@ -12,6 +12,7 @@ module fre_replay_arbiter #(
   output reg [1:0] grant_valid,
   output reg [5:0] grant_bank,
   output reg [15:0] grant_index,
+  output reg [7:0] grant_banks,
 
   output [5:0] walk_bank,
   output [1:0] check_valid,
@@ -80,7 +81,7 @@ module fre_replay_arbiter #(
     end
   endfunction
 
-  localparam integer COPIES = STREAMS / 16;
+  localparam integer COPIES = STREAMS / 4;
 
   reg [6:0] lead_last;
   reg [6:0] follow_last;
@@ -88,7 +89,7 @@ module fre_replay_arbiter #(
   reg [3:0] credit [0:1];
   reg [1:0] accept_west;
 
-  // The slots swap roles every cycle, so the priority register is kept in one copy for every 16 streams
+  // The slots swap roles every cycle, so the priority register is kept in one copy for every 4 streams
   // to keep its fanout low, and the round-robin pointers are kept by role rather than by slot.
   always @(posedge clk) begin
     if (reset)
@@ -108,8 +109,8 @@ module fre_replay_arbiter #(
   always @* begin : requests
     integer s;
     for (s = 0; s < STREAMS; s = s + 1) begin
-      lead_request[s] = stream_ready[s] && !granted[s] && (lead_slot[s/16] ? stream_port_ok[STREAMS + s] : stream_port_ok[s]);
-      follow_request[s] = stream_ready[s] && !granted[s] && (lead_slot[s/16] ? stream_port_ok[s] : stream_port_ok[STREAMS + s]);
+      lead_request[s] = stream_ready[s] && !granted[s] && (lead_slot[s/4] ? stream_port_ok[STREAMS + s] : stream_port_ok[s]);
+      follow_request[s] = stream_ready[s] && !granted[s] && (lead_slot[s/4] ? stream_port_ok[s] : stream_port_ok[STREAMS + s]);
       lead_after[s] = s[6:0] > lead_last;
       follow_after[s] = s[6:0] > follow_last;
     end
@@ -142,26 +143,44 @@ module fre_replay_arbiter #(
 
   wire [STREAMS-1:0] lead_pick = round_robin(lead_request, lead_after);
   wire [STREAMS-1:0] follow_alone = round_robin(follow_request, follow_after);
-  wire lead_valid = lead_credit && lead_pick != {STREAMS{1'b0}};
+  wire lead_valid = lead_credit && lead_request != {STREAMS{1'b0}};
 
+  // The validity of each search is reduced beside the search, so that the grant register takes the
+  // one-hot picks and the credits only.
   reg [STREAMS-1:0] follow_beside [0:7];
+  reg [7:0] follow_beside_any;
   reg [7:0] lead_bank;
   reg [STREAMS-1:0] follow_pick;
+  reg follow_found;
 
   always @* begin : follow
     integer b;
     for (b = 0; b < 8; b = b + 1) begin
       follow_beside[b] = round_robin(follow_request & ~in_bank[b], follow_after);
-      lead_bank[b] = (lead_pick & in_bank[b]) != {STREAMS{1'b0}};
+      follow_beside_any[b] = (follow_request & ~in_bank[b]) != {STREAMS{1'b0}};
+      lead_bank[b] = lead_credit && (lead_pick & in_bank[b]) != {STREAMS{1'b0}};
     end
-    follow_pick = lead_valid ? {STREAMS{1'b0}} : follow_alone;
+    follow_pick = lead_bank == 8'd0 ? follow_alone : {STREAMS{1'b0}};
+    follow_found = lead_bank == 8'd0 && follow_request != {STREAMS{1'b0}};
     for (b = 0; b < 8; b = b + 1) begin
-      if (lead_valid && lead_bank[b])
+      if (lead_bank[b]) begin
         follow_pick = follow_pick | follow_beside[b];
+        follow_found = follow_found | follow_beside_any[b];
+      end
     end
   end
 
-  wire follow_valid = follow_credit && follow_pick != {STREAMS{1'b0}};
+  wire follow_valid = follow_credit && follow_found;
+
+  // banks of both picks, one-hot, for the park unit
+  reg [7:0] pick_banks;
+
+  always @* begin : picked_banks
+    integer b;
+    for (b = 0; b < 8; b = b + 1) begin
+      pick_banks[b] = lead_bank[b] || (follow_credit && (follow_pick & in_bank[b]) != {STREAMS{1'b0}});
+    end
+  end
 
   // picks by role, then by slot
   wire [6:0] lead_stream = encode_stream(lead_pick);
@@ -187,8 +206,8 @@ module fre_replay_arbiter #(
         grant_select[s] <= 1'b0;
         grant_select[STREAMS + s] <= 1'b0;
       end else begin
-        grant_select[s] <= lead_slot[s/16] ? follow_valid && follow_pick[s] : lead_valid && lead_pick[s];
-        grant_select[STREAMS + s] <= lead_slot[s/16] ? lead_valid && lead_pick[s] : follow_valid && follow_pick[s];
+        grant_select[s] <= lead_slot[s/4] ? follow_credit && follow_pick[s] : lead_credit && lead_pick[s];
+        grant_select[STREAMS + s] <= lead_slot[s/4] ? lead_credit && lead_pick[s] : follow_credit && follow_pick[s];
       end
     end
   end
@@ -227,10 +246,13 @@ module fre_replay_arbiter #(
   reg [21:0] stage_next [0:5];
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       grant_valid <= 2'd0;
-    else
+      grant_banks <= 8'd0;
+    end else begin
       grant_valid <= pick_valid;
+      grant_banks <= pick_banks;
+    end
     grant_bank <= {pick_head[1][10:8], pick_head[0][10:8]};
     grant_index <= {pick_head[1][7:0], pick_head[0][7:0]};
   end
@@ -301,6 +323,10 @@ module fre_replay_arbiter #(
     integer m;
     if (!reset) begin
       assert (!(grant_valid == 2'b11 && grant_bank[2:0] == grant_bank[5:3]));
+      for (g = 0; g < 2; g = g + 1) begin
+        assert (!(grant_valid[g] && !grant_banks[grant_bank[g*3 +: 3]]));
+      end
+      assert ($countones(grant_banks) == $countones(grant_valid));
       assert (!(pick_valid == 2'b11 && pick_stream[6:0] == pick_stream[13:7]));
       for (g = 0; g < 2; g = g + 1) begin
         assert (credit[g] <= 4'd10 + {3'd0, grant_valid[g]});

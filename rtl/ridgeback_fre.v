@@ -214,6 +214,7 @@ module ridgeback_fre #(
   wire [1:0] grant_valid;
   wire [5:0] grant_bank;
   wire [15:0] grant_index;
+  wire [7:0] grant_banks;
   wire [2*STREAMS-1:0] grant_select;
   wire [5:0] walk_bank;
   wire [1:0] check_valid;
@@ -270,8 +271,7 @@ module ridgeback_fre #(
     .chain_older(chain_older),
     .tail_entry(tail_entry),
     .park_entry(park_entry),
-    .grant_valid(grant_valid),
-    .grant_bank(grant_bank),
+    .grant_banks(grant_banks),
     .link_queue_pop(link_queue_pop),
     .result_valid(result_valid),
     .result_squash(result_squash),
@@ -375,6 +375,7 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
+    .grant_banks(grant_banks),
     .walk_bank(walk_bank),
     .check_valid(check_valid),
     .check_stream(check_stream),
