@@ -443,32 +443,66 @@ Floorplan
 ---------
 
 Banks 0 to 3 form a north row and banks 4 to 7 a south row, west to east,
-each against its edge. In a bank the payload macro (MY, pins east) and the
-header-over-link stack (R0, pins west) face each other across a 10 um bank
-channel that holds the falling-edge launch registers. Between the rows a
+each against its edge. In a south bank the payload macro (MY, pins east) and
+the header-over-link stack (R0, pins west) face each other across a 10 um
+bank channel that holds the falling-edge launch registers. The north row is
+the south row mirrored about the spine (payload R180, stack MX, link against
+the north edge), so every bank shows the spine the same pins at the same
+distance and one latency serves all banks. Between the rows a
 west-to-east spine carries the four write beats east and the two replay buses
 gathered toward the east. The west band holds the ingress, park unit, order
-tracker, arbiter and fault reporter; the east band holds the egress. The
-registers unit and the clocking and reset units sit in the middle of the
-spine. The first die is 292 x 195 um, sized from the budget below.
+tracker, arbiter and fault reporter; the east band holds the egress. The registers unit and the clocking and reset units sit in the middle of the
+spine.
+
+The die is derived in the floorplan script from the synthesized cell area,
+with every flop counted at its scan twin's area: the area that the macros and
+their 1 um halos leave free is the cell area over 0.53, and the outline is
+3:2. At commit 112c227 the scan-inserted cell area is 17,211 um2 and the
+macros with halos take 33,792 um2, which gives a die of 317.466 x 213.840 um
+(core 315.306 x 211.680 um). The plan's 292 x 195 um rested on 12,200 um2 of
+cells. Pins are placed by edge in pipe order: the park ports north to south
+on the west edge with `parked` at its south end, the replay ports on the east
+edge, fault records and resumes on the west half of the north edge, the
+AXI4-Lite slave in its middle, and `clk` at the middle of the south edge
+beside `half_rate_phase`, the resets and the scan ports.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails. Straps run on M5 (0.12 um wide, 4.32 um
+pitch) and M6 (0.288 um, 5.44 um) over the core and the macros, whose M4
+supply pins M5 takes up, on M7 (0.544 um, 21.76 um) and on M8 and M9 (1.6 um,
+19.2 um), which are the block's supply pins. The static drop has not been
+analysed yet.
 
 Budgets
 -------
 
-===============================================  =======  ========
-Unit (STREAMS = 64)                              Flops    Cells
-===============================================  =======  ========
-Park ingress (beat and skid, four ports)         2,600    3,500
-Park unit (free maps, pick, A1 register)         3,400    9,000
-Order tracker                                    2,300    8,000
-Link queues                                      1,300    3,500
-Bank stations (station, command, falling edge)   5,900    11,000
-Replay arbiter (with the in-flight table)        700      3,500
-Replay egress (gather, FIFO, port registers)     7,700    13,000
-Fault reporter                                   900      4,500
-Registers                                        600      2,500
-Total                                            25,400   58,500
-===============================================  =======  ========
+The plan budgeted 25,400 flops and 58,500 cells at STREAMS = 64. The first
+synthesis (commit 40d1ac7) gave 107,053 cells at 64 streams, and 101,939 at
+32 streams (commit eb5a139), so STREAMS is set to 32, the value within 32 to
+128 that comes nearest the planned size; the planned size is corrected to
+the measured count (the specification's limits plan 100,000 cells). Counts
+per unit at commit 112c227, mapped with the hierarchy kept:
+
+=================================================  ========  =======  ========  =======
+Unit                                               Flops     Budget   Cells     Budget
+=================================================  ========  =======  ========  =======
+Park ingress (beat and skid, four ports)           2,844     2,600    7,444     3,500
+Park unit (free maps, pick, A1 register)           3,761     3,400    17,007    9,000
+Order tracker (32 streams)                         1,328     2,300    13,364    8,000
+Bank stations with link queues (eight)             6,880     7,200    31,107    14,500
+Replay arbiter (with the in-flight table)          418       700      7,308     3,500
+Replay egress (two)                                7,782     7,700    17,152    13,000
+Fault reporter                                     1,053     900      12,664    4,500
+Registers and clocking                             427       600      1,588     2,500
+Total                                              24,493    25,400   107,634   58,500
+=================================================  ========  =======  ========  =======
+
+The flat netlist holds 104,484 cells. Flops meet the budget; logic is about
+twice it, because every QN-only flop needs an inverter, registers that are
+not clock-gated carry a hold multiplexer, and the timing passes on the core
+replaced serial logic with parallel copies.
 
 A stage has 909 ps: 30 ps of uncertainty, about 40 ps of OCV, up to 80 ps of
 skew on cross-die paths and 80 ps of flop overhead leave about 680 ps of logic
