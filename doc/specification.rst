@@ -211,8 +211,8 @@ Cycle  Step                                                 Place
 1      station command register                             channel mouth
 2      station register; falling-edge launch register;      bank channel
        SRAM read at the end of cycle 2
-3      SRAM outputs to the gather register and to the       spine
-       walker register
+3      SRAM outputs along the spine, east through the       spine
+       gather chains and west through the walker chains
 4      page check at the walker, result registered;         west band,
        gather register                                      spine east
 5      head move, stop and busy clear at the tracker;       west band,
@@ -242,6 +242,22 @@ available when its counter is not zero, or when a registered accept or the
 squash register returns one in that cycle. The grant register sets `busy` and
 increments `outstanding` at edge 1, and the streams in the grant register are
 left out of the pick in cycle 0.
+
+The read data is gathered along the spine. Each station registers, with
+the read at the end of cycle 2, the slot that the read serves. In cycle 3 it
+ORs its header and payload into the gather chain of that slot and its header
+page and link (after the bypass) into the walker chain of that slot, and
+drives nothing onto the chains of the other slot. A gather chain runs east
+through the stations in the order 0, 4, 1, 5, 2, 6, 3, 7, the two stations of
+each column one after the other, and its end is the gather register of the
+slot's port. A walker chain runs west in the reverse order and ends at the
+walker register. Any column of the spine then carries two 320-bit buses east
+and two 47-bit buses west. Both slots never read one bank, so at most one
+station drives a chain in a cycle, and that station is the granted bank.
+The RTL asserts both. A station adds one AND-OR gate per bit. Of the 680 ps
+that a stage leaves for logic and wire, the macros' clock-to-output of 218 ps
+takes the first part, and about 460 ps remain for up to eight stations and
+about 300 um of spine before the gather register at edge 4.
 
 A grant reads the payload, header and link of the head entry. The link word
 and the header page come back to the walker register at the end of cycle 3.
@@ -297,8 +313,8 @@ read.
 Egress and credits
 ------------------
 
-Each replay port has a gather register (cycle 4) selecting its granted bank
-from the eight station outputs, a squash stage register (cycle 5), a FIFO of 8
+Each replay port has a gather register (cycle 4) loaded from the end of its
+slot's gather chain, a squash stage register (cycle 5), a FIFO of 8
 beats and two port registers used in turn, with the port's valid and beat
 taken from the one whose turn it is. `replay_ready` moves the turn and nothing
 wider, and it is also registered (the accept register) with the stream of the
@@ -414,7 +430,8 @@ link_write_index        4 x 8     index of that entry
 link_write_next         4 x 11    the new entry
 ======================  ========  ==============================================
 
-Arbiter (grant register, cycle 0) to every station and to both egresses:
+Arbiter (grant register, cycle 0) to every station, and `grant_valid[g]` to
+egress g:
 
 ======================  ========  ==============================================
 Signal                  Bits      Meaning
@@ -424,16 +441,24 @@ grant_bank              2 x 3
 grant_index             2 x 8
 ======================  ========  ==============================================
 
-Station b to the walker and the egresses (cycle 3, straight from the macros):
+Station b on the chains (cycle 3, from the macros through one gate), and to
+the park unit:
 
-======================  ========  ==============================================
+======================  ========  ==================================================
 Signal                  Bits      Meaning
-======================  ========  ==============================================
-read_payload            256
-read_header             64
-read_link               11        after the bypass
+======================  ========  ==================================================
+gather_in               2 x 320   (in) gather chain g from the west, zero at bank 0
+gather_out              2 x 320   gather_in, or header and payload of a read for g
+walk_in                 2 x 47    (in) walker chain g from the east, zero at bank 7
+walk_out                2 x 47    walk_in, or link and page of a read for g
 link_queue_pop          1         registered: a queued link went to the SRAM
-======================  ========  ==============================================
+======================  ========  ==================================================
+
+A gather chain word holds the header in bits 319:256 and the payload in bits
+255:0. A walker chain word holds the link after the bypass in bits 46:36 and
+the header page (header bits 42:7) in bits 35:0. Gather chain g ends at
+bank 7 and is egress g's `read_beat`. Walker chain g ends at bank 0 and is
+the walker's `read_page[g]` and `read_link[g]`.
 
 Walker to egress g: `squash[g]`, registered at edge 5, for the beat in the
 squash stage. Egress g to the tracker and the arbiter: `accept_valid[g]` and

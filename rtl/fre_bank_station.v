@@ -15,9 +15,10 @@ module fre_bank_station #(
   input  [1:0]    grant_valid,
   input  [5:0]    grant_bank,
   input  [15:0]   grant_index,
-  output [255:0]  read_payload,
-  output [63:0]   read_header,
-  output [10:0]   read_link,
+  input  [639:0]  gather_in,
+  output [639:0]  gather_out,
+  input  [93:0]   walk_in,
+  output [93:0]   walk_out,
   output          link_queue_pop
 );
 
@@ -39,6 +40,7 @@ module fre_bank_station #(
   wire [7:0] grant_select_index = ({8{grant_hit[0]}} & grant_index[7:0]) | ({8{grant_hit[1]}} & grant_index[15:8]);
 
   reg       command_valid;
+  reg       command_slot;
   reg [7:0] command_index;
 
   always @(posedge clk) begin
@@ -48,8 +50,10 @@ module fre_bank_station #(
       command_valid <= |grant_hit;
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    command_slot <= grant_hit[1];
     command_index <= grant_select_index;
+  end
 
   // write beat select
   reg [3:0]   write_hit;
@@ -71,6 +75,7 @@ module fre_bank_station #(
   // station register
   reg         station_valid;
   reg         station_write;
+  reg         station_slot;
   reg [7:0]   station_index;
   reg [319:0] station_beat;
   wire        station_clock;
@@ -85,8 +90,10 @@ module fre_bank_station #(
     end
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    station_slot <= command_slot;
     station_index <= write_take ? write_select_index : command_index;
+  end
 
   fre_clock_gate u_station_gate (
     .clk         (clk),
@@ -244,7 +251,9 @@ module fre_bank_station #(
   wire [63:0] link_write_mask = {{32{link_write_half}}, {32{~link_write_half}}};
 
   // macros
-  wire [63:0] link_read_data;
+  wire [255:0] read_payload;
+  wire [63:0]  read_header;
+  wire [63:0]  link_read_data;
 
   fre_sram_payload u_payload (
     .clk          (clk),
@@ -276,9 +285,32 @@ module fre_bank_station #(
   );
 
   wire [10:0] link_half = read_half ? link_read_data[42:32] : link_read_data[10:0];
+  wire [10:0] read_link = bypass_hit ? bypass_value : link_half;
 
-  assign read_link = bypass_hit ? bypass_value : link_half;
   assign link_queue_pop = queue_pop;
+
+  // read slot, registered with the read
+  reg [1:0] read_select;
+
+  always @(posedge clk) begin
+    if (reset)
+      read_select <= 2'd0;
+    else
+      read_select <= {station_read & station_slot, station_read & ~station_slot};
+  end
+
+  // gather and walker chains
+  wire [319:0] read_beat = {read_header, read_payload};
+  wire [46:0]  read_walk = {read_link, read_header[42:7]};
+
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 2; slot = slot + 1) begin : g_chain
+      assign gather_out[slot*320 +: 320] = gather_in[slot*320 +: 320] | ({320{read_select[slot]}} & read_beat);
+      assign walk_out[slot*47 +: 47] = walk_in[slot*47 +: 47] | ({47{read_select[slot]}} & read_walk);
+    end
+  endgenerate
 
   // checks
   always @(posedge clk) begin

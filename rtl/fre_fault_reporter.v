@@ -13,9 +13,8 @@ module fre_fault_reporter (
   output reg [3:0] table_room,
   output reg [15:0] fault_index,
 
-  input [5:0] walk_bank,
-  input [287:0] read_page,
-  input [87:0] read_link,
+  input [71:0] read_page,
+  input [21:0] read_link,
   input [1:0] check_valid,
   output reg [1:0] squash,
   output reg [1:0] result_squash,
@@ -321,12 +320,9 @@ module fre_fault_reporter (
   reg [71:0] walk_page;
   reg [21:0] walk_link;
 
-  always @(posedge clk) begin : walker
-    integer g;
-    for (g = 0; g < 2; g = g + 1) begin
-      walk_page[g*36 +: 36] <= read_page[walk_bank[g*3 +: 3]*36 +: 36];
-      walk_link[g*11 +: 11] <= read_link[walk_bank[g*3 +: 3]*11 +: 11];
-    end
+  always @(posedge clk) begin
+    walk_page <= read_page;
+    walk_link <= read_link;
   end
 
   // page check

@@ -4,9 +4,7 @@ module fre_replay_egress (
   input           reset_request,
   input           scan_en,
   input           grant_valid,
-  input  [2:0]    grant_bank,
-  input  [2047:0] read_payload,
-  input  [511:0]  read_header,
+  input  [319:0]  read_beat,
   input           squash,
   output          replay_valid,
   input           replay_ready,
@@ -19,16 +17,12 @@ module fre_replay_egress (
   // next edge and no write reaches the FIFO until the core reset has passed.
   wire flush = reset | reset_request;
 
-  integer bank;
   integer slot;
 
   // grant pipeline
-  reg       stage_valid_1;
-  reg       stage_valid_2;
-  reg       stage_valid_3;
-  reg [2:0] stage_bank_1;
-  reg [7:0] stage_select_2;
-  reg [7:0] stage_select_3;
+  reg stage_valid_1;
+  reg stage_valid_2;
+  reg stage_valid_3;
 
   always @(posedge clk) begin
     if (flush) begin
@@ -42,23 +36,10 @@ module fre_replay_egress (
     end
   end
 
-  always @(posedge clk) begin
-    stage_bank_1 <= grant_bank;
-    stage_select_2 <= 8'd1 << stage_bank_1;
-    stage_select_3 <= stage_select_2;
-  end
-
   // gather register
-  reg [319:0] gather_select;
   reg [319:0] gather_beat;
   reg         gather_valid;
   wire        gather_clock;
-
-  always @(*) begin
-    gather_select = 320'd0;
-    for (bank = 0; bank < 8; bank = bank + 1)
-      gather_select = gather_select | ({320{stage_select_3[bank]}} & {read_header[bank*64 +: 64], read_payload[bank*256 +: 256]});
-  end
 
   fre_clock_gate u_gather_gate (
     .clk         (clk),
@@ -68,7 +49,7 @@ module fre_replay_egress (
   );
 
   always @(posedge gather_clock)
-    gather_beat <= gather_select;
+    gather_beat <= read_beat;
 
   // squash stage
   reg [319:0] squash_beat;

@@ -237,10 +237,8 @@ module ridgeback_fre #(
   wire resume_dropped;
   wire [3:0] resume_index;
 
-  wire [2047:0] read_payload;
-  wire [511:0] read_header;
-  wire [87:0] read_link;
-  wire [287:0] read_page;
+  wire [71:0] read_page;
+  wire [21:0] read_link;
   wire [7:0] link_queue_pop;
 
   wire [1:0] accept_valid;
@@ -341,7 +339,6 @@ module ridgeback_fre #(
     .park_take(head_take),
     .table_room(table_room),
     .fault_index(fault_index),
-    .walk_bank(walk_bank),
     .read_page(read_page),
     .read_link(read_link),
     .check_valid(check_valid),
@@ -393,6 +390,22 @@ module ridgeback_fre #(
   );
 
   // bank stations
+  wire [639:0] gather_after_0;
+  wire [639:0] gather_after_1;
+  wire [639:0] gather_after_2;
+  wire [639:0] gather_after_3;
+  wire [639:0] gather_after_4;
+  wire [639:0] gather_after_5;
+  wire [639:0] gather_after_6;
+  wire [639:0] gather_after_7;
+  wire [93:0] walk_after_0;
+  wire [93:0] walk_after_1;
+  wire [93:0] walk_after_2;
+  wire [93:0] walk_after_3;
+  wire [93:0] walk_after_4;
+  wire [93:0] walk_after_5;
+  wire [93:0] walk_after_6;
+  wire [93:0] walk_after_7;
 
   fre_bank_station #(
     .BANK(0)
@@ -411,9 +424,10 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
-    .read_payload(read_payload[255:0]),
-    .read_header(read_header[63:0]),
-    .read_link(read_link[10:0]),
+    .gather_in(640'd0),
+    .gather_out(gather_after_0),
+    .walk_in(walk_after_4),
+    .walk_out(walk_after_0),
     .link_queue_pop(link_queue_pop[0])
   );
 
@@ -434,9 +448,10 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
-    .read_payload(read_payload[511:256]),
-    .read_header(read_header[127:64]),
-    .read_link(read_link[21:11]),
+    .gather_in(gather_after_4),
+    .gather_out(gather_after_1),
+    .walk_in(walk_after_5),
+    .walk_out(walk_after_1),
     .link_queue_pop(link_queue_pop[1])
   );
 
@@ -457,9 +472,10 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
-    .read_payload(read_payload[767:512]),
-    .read_header(read_header[191:128]),
-    .read_link(read_link[32:22]),
+    .gather_in(gather_after_5),
+    .gather_out(gather_after_2),
+    .walk_in(walk_after_6),
+    .walk_out(walk_after_2),
     .link_queue_pop(link_queue_pop[2])
   );
 
@@ -480,9 +496,10 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
-    .read_payload(read_payload[1023:768]),
-    .read_header(read_header[255:192]),
-    .read_link(read_link[43:33]),
+    .gather_in(gather_after_6),
+    .gather_out(gather_after_3),
+    .walk_in(walk_after_7),
+    .walk_out(walk_after_3),
     .link_queue_pop(link_queue_pop[3])
   );
 
@@ -503,9 +520,10 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
-    .read_payload(read_payload[1279:1024]),
-    .read_header(read_header[319:256]),
-    .read_link(read_link[54:44]),
+    .gather_in(gather_after_0),
+    .gather_out(gather_after_4),
+    .walk_in(walk_after_1),
+    .walk_out(walk_after_4),
     .link_queue_pop(link_queue_pop[4])
   );
 
@@ -526,9 +544,10 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
-    .read_payload(read_payload[1535:1280]),
-    .read_header(read_header[383:320]),
-    .read_link(read_link[65:55]),
+    .gather_in(gather_after_1),
+    .gather_out(gather_after_5),
+    .walk_in(walk_after_2),
+    .walk_out(walk_after_5),
     .link_queue_pop(link_queue_pop[5])
   );
 
@@ -549,9 +568,10 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
-    .read_payload(read_payload[1791:1536]),
-    .read_header(read_header[447:384]),
-    .read_link(read_link[76:66]),
+    .gather_in(gather_after_2),
+    .gather_out(gather_after_6),
+    .walk_in(walk_after_3),
+    .walk_out(walk_after_6),
     .link_queue_pop(link_queue_pop[6])
   );
 
@@ -572,21 +592,18 @@ module ridgeback_fre #(
     .grant_valid(grant_valid),
     .grant_bank(grant_bank),
     .grant_index(grant_index),
-    .read_payload(read_payload[2047:1792]),
-    .read_header(read_header[511:448]),
-    .read_link(read_link[87:77]),
+    .gather_in(gather_after_3),
+    .gather_out(gather_after_7),
+    .walk_in(94'd0),
+    .walk_out(walk_after_7),
     .link_queue_pop(link_queue_pop[7])
   );
 
-  // pages of the station headers
-  assign read_page[35:0] = read_header[42:7];
-  assign read_page[71:36] = read_header[106:71];
-  assign read_page[107:72] = read_header[170:135];
-  assign read_page[143:108] = read_header[234:199];
-  assign read_page[179:144] = read_header[298:263];
-  assign read_page[215:180] = read_header[362:327];
-  assign read_page[251:216] = read_header[426:391];
-  assign read_page[287:252] = read_header[490:455];
+  // walker chain end
+  assign read_page[35:0] = walk_after_0[35:0];
+  assign read_link[10:0] = walk_after_0[46:36];
+  assign read_page[71:36] = walk_after_0[82:47];
+  assign read_link[21:11] = walk_after_0[93:83];
 
   // replay egress
 
@@ -596,9 +613,7 @@ module ridgeback_fre #(
     .reset_request(core_reset_request),
     .scan_en(scan_en),
     .grant_valid(grant_valid[0]),
-    .grant_bank(grant_bank[2:0]),
-    .read_payload(read_payload),
-    .read_header(read_header),
+    .read_beat(gather_after_7[319:0]),
     .squash(squash[0]),
     .replay_valid(replay0_valid),
     .replay_ready(replay0_ready),
@@ -613,9 +628,7 @@ module ridgeback_fre #(
     .reset_request(core_reset_request),
     .scan_en(scan_en),
     .grant_valid(grant_valid[1]),
-    .grant_bank(grant_bank[5:3]),
-    .read_payload(read_payload),
-    .read_header(read_header),
+    .read_beat(gather_after_7[639:320]),
     .squash(squash[1]),
     .replay_valid(replay1_valid),
     .replay_ready(replay1_ready),
@@ -690,5 +703,12 @@ module ridgeback_fre #(
 
   assert property (@(posedge clk) disable iff (core_reset || core_reset_request)
     u_egress_1.fifo_write |-> $past(grant_valid[1], 5) && !squash[1]);
+
+  // one station on each gather and walker chain, the one granted
+  assert property (@(posedge clk) disable iff (core_reset)
+    ({u_station_7.read_select[0], u_station_6.read_select[0], u_station_5.read_select[0], u_station_4.read_select[0], u_station_3.read_select[0], u_station_2.read_select[0], u_station_1.read_select[0], u_station_0.read_select[0]} & ~(8'd1 << walk_bank[2:0])) == 8'd0);
+
+  assert property (@(posedge clk) disable iff (core_reset)
+    ({u_station_7.read_select[1], u_station_6.read_select[1], u_station_5.read_select[1], u_station_4.read_select[1], u_station_3.read_select[1], u_station_2.read_select[1], u_station_1.read_select[1], u_station_0.read_select[1]} & ~(8'd1 << walk_bank[5:3])) == 8'd0);
 
 endmodule
