@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place timing_place constraints check_floorplan early ci lint test model clean FORCE
 
-# A stage reruns only when the content of its inputs changes. Each stage's stamp lists the hashes of its inputs
+# a stage reruns only when the content of its inputs changes. each stage's stamp lists the hashes of its inputs
 # and is rewritten only when that list changes, so a fresh checkout with new dates rebuilds nothing.
 define stamp
 	@mkdir -p $(@D)

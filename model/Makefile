@@ -26,7 +26,7 @@ $(BUILD)/pipeline.c: pipeline.m | $(BUILD)
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS_M) -o $@ $< -lpthread
 
-# Each model with one rule taken out must fail: the message model without
+# each model with one rule taken out must fail: the message model without
 # the DR3 release of stops not yet written, the pipeline model with the
 # first-free index taken from the free map before the cycle's picks.
 mutants: $(BUILD)/messages_nodr3 $(BUILD)/pipeline_ff

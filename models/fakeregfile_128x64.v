@@ -14,7 +14,7 @@ module fakeregfile_128x64 (
 
   integer word;
 
-  // A read of the word that is written at the same edge returns an unknown
+  // a read of the word that is written at the same edge returns an unknown
   // word, because the macro gives no defined data in that case.
   wire write_collision = wen_in !== 1'b0 && (^waddr_in === 1'bx || waddr_in == raddr_in);
 

@@ -122,7 +122,7 @@ module fre_bank_station #(
     launch_address <= station_index;
   end
 
-  // These gates share the station register's enable. It is latched at the edge
+  // these gates share the station register's enable. it is latched at the edge
   // that loads the station register, so the gated clock falls in the middle of
   // that same cycle and the launch registers take the new beat.
   fre_clock_gate u_payload_launch_gate (
@@ -152,8 +152,8 @@ module fre_bank_station #(
   reg [87:0] queue_next;
   reg        queue_pop;
 
-  // The head write waits while its word is read at the same edge, because the
-  // macro gives no defined read data then. It stays visible to the bypass.
+  // the head write waits while its word is read at the same edge, because the
+  // macro gives no defined read data then. it stays visible to the bypass.
   wire queue_hold = station_read & (station_index[7:1] == queue_index[7:1]);
   wire queue_send = (queue_count != 4'd0) & ~queue_hold;
 

@@ -13,7 +13,7 @@ module fre_replay_egress (
   output [6:0]    accept_stream
 );
 
-  // A requested reset drops every beat at once, so the port valid falls at the
+  // a requested reset drops every beat at once, so the port valid falls at the
   // next edge and no write reaches the FIFO until the core reset has passed.
   wire flush = reset | reset_request;
 

@@ -303,7 +303,7 @@ package fre_reference_pkg;
     endfunction
 
     // cycle c: resumes act first, then the decisions of c, with the stall that the readies
-    // of c+1 show. A link or bank stall is taken to hold every eligible beat, so an entry
+    // of c+1 show. a link or bank stall is taken to hold every eligible beat, so an entry
     // opened beside a stall may be a cycle older in the block, and one opened within
     // three cycles of a resume may take another index.
     function void step(longint cycle, bit uncertain, bit stalled);
