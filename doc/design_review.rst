@@ -6,7 +6,8 @@ had only the requirements and the plan. Each finding below was shown with a
 failing case. The table gives the case, its severity, the fix that the
 specification carries (or the reason for none) and the test or run that
 covers it. Bench runs are named by their plusargs; "assertion" means an
-assertion in the RTL that every bench run evaluates.
+assertion in the RTL that every bench run evaluates. DR10 to DR13 come from
+a second reading of the plan, and DR14 from model checking.
 
 Findings
 --------
@@ -112,8 +113,9 @@ Findings
      - A store miss merges only into an entry marked write, else opens its
        own entry and record. The page check stops a beat while any entry
        holds its page.
-     - `+test=random` stores on load-faulted pages, checked by the
-       reference model's records
+          - `+test=resume_race` (a store on a load-faulted page opens its own
+       write entry and record, and stays back until that entry is
+       resumed)
    * - DR12
      - A link read and a queued link write to the other half of one link
        SRAM word meet at one edge. A 1R1W macro gives no defined read data
@@ -131,7 +133,18 @@ Findings
      - The core reset request lowers every ready first, and the core reset
        follows three cycles later, so taken accesses reach the core and are
        answered. Minimum lengths are given for both resets.
-     - `+test=reset_core`, `+test=reset_both`
+          - `+test=reset_core`, `+test=reset_both`
+   * - DR14
+     - Found by the pipeline model. A bank's first free index registered from
+       the free map before the cycle's picks is stale when the bank is
+       picked in two consecutive cycles, so one entry is given out twice and
+       two streams share it.
+     - high
+     - Each bank keeps a reserved entry (and a spare) outside its free map,
+       refilled from the map, so the search never returns an entry that is
+       out.
+     - the pipeline model and its mutant run; `+test=stall` (bursts that
+       pick one bank in consecutive cycles)
 
 The budgets review could not recompute static IR drop, because the plan gave
 no strap widths or pitches. The power grid design and its drop run cover it.
