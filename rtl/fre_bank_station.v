@@ -323,6 +323,8 @@ module fre_bank_station #(
         else $error("bank station %0d: both grant slots on one bank", BANK);
       assert (queue_count_next <= 4'd8)
         else $error("bank station %0d: link write queue overflow", BANK);
+      assert (!(link_read_enable & link_write_enable & (link_read_address == link_write_address)))
+        else $error("bank station %0d: link word read and written at one edge", BANK);
     end
   end
 
