@@ -124,7 +124,8 @@ Findings
      - The queue holds such a write for one cycle and keeps it visible to the
        bypass. The project's model of `fakeregfile_128x64` returns an unknown
        word on any same-word collision.
-     - every bench run at full rate, through the macro model
+          - assertion in `fre_bank_station` (seen to fire in `+test=workload`
+       with the hold taken out); the macro model's unknown word
    * - DR13
      - A core reset alone begins between two `axil_clk` edges while an
        AXI4-Lite ready is still high, so a write is taken while the
