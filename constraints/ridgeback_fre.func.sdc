@@ -57,11 +57,12 @@ set_output_delay {*}$outside -min 0 [get_ports resume_ready]
 set_input_delay {*}$outside -max 360 [get_ports half_rate_phase]
 set_input_delay {*}$outside -min 0 [get_ports half_rate_phase]
 
-# scan ports carry no functional data; they keep a budget of half a period so
-# that the chain ends stay timed in this mode too
+# scan ports carry no functional data, but the chain ends stay timed in this
+# mode too; scan_out gets 200 ps because every chain ends on a falling-edge
+# flop, which launches half a period late
 set_input_delay {*}$outside -max 450 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max 450 [get_ports scan_out]
+set_output_delay {*}$outside -max 200 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # north edge, AXI4-Lite

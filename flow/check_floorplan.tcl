@@ -8,8 +8,8 @@ set core [$block getCoreArea]
 
 set target_utilization 53.0
 set utilization_tolerance 2.0
-set halo 1.0
-set channel 10.0
+set halo 2.0
+set channel 12.0
 set chain_count 16
 set chain_spread 0.01
 

@@ -23,7 +23,8 @@ proc to_microns {value} {
 
 # scan-inserted cell area
 # flops count at the area of the scan twins that scan.tcl swaps in after this step
-set halo 1.0
+# the 2 um halo keeps cells off the dense M4 pin edges and off the macro corners where the spine's wires turn
+set halo 2.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -47,7 +48,8 @@ set link_master [$db findMaster fakeregfile_128x64]
 set payload_width [to_microns [$payload_master getWidth]]
 set payload_height [to_microns [$payload_master getHeight]]
 set header_width [to_microns [$header_master getWidth]]
-set channel 10.0
+# the channel is 12 um so that 8 um of rows stay between the halos for the launch registers
+set channel 12.0
 set bank_width [expr {$payload_width + $channel + $header_width}]
 set bank_pitch [expr {$bank_width + 2 * $halo}]
 set row_length [expr {4 * $bank_pitch}]

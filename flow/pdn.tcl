@@ -13,12 +13,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strap sizes in um
 # the M5 and M6 straps carry the rows and take up the macros' M4 supply pins; M7 is kept sparse for signals, and
-# M8 and M9 form the top grid that is the block's supply pins; drop is judged later, so widths are on the safe side
+# M8 and M9 form the top grid that is the block's supply pins; M6 is also the only signal layer that crosses the
+# macro rows east to west, so its straps are kept narrow
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 4.32
-set m6_width 0.288
+set m6_width 0.16
 set m6_spacing 0.096
 set m6_pitch 5.44
 set m7_width 0.544
@@ -51,7 +52,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # macros
 # the core's M5 straps cross every macro and pick up its M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

@@ -15,7 +15,6 @@ set block [ord::get_db_block]
 set start_time [clock seconds]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL* TIE* TAPCELL* FILLER* DECAP*}
 
 # port buffers and ties
@@ -28,9 +27,9 @@ foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
 }
 
 # launch registers
-# each station's falling-edge registers belong in its own bank channel, within half a cycle of the macro pins; they
-# are only counted there after placement, because a placement group for each channel made global placement diverge
-# (GPL-0305)
+# each station's falling-edge registers are set into its own bank channel before global placement, on the row of
+# the macro pin they drive and against that macro, and stay locked while the rest is placed; a placement group
+# for each channel made global placement diverge (GPL-0305)
 set channels [dict create]
 set launch_registers [dict create]
 foreach inst [$block getInsts] {
@@ -48,11 +47,121 @@ foreach inst [$block getInsts] {
   }
 }
 
+# macro pins behind a register, through its inverters and buffers
+proc macro_pins {net depth} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend pins $iterm
+    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend pins {*}[macro_pins [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# row slots in a channel: two against the payload and two against the stack, leaving the middle of each row to the
+# inverters and station logic
+set slots_per_side 2
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend taps [$inst getBBox]
+  }
+}
+set placed_launch 0
+dict for {bank registers} $launch_registers {
+  set channel [dict get $channels $bank]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < [dict get $channel west] || [$box xMax] > [dict get $channel east]} continue
+    if {[$box yMin] < [dict get $channel south] || [$box yMax] > [dict get $channel north]} continue
+    set left [$box xMin]
+    set right [$box xMax]
+    foreach tap $taps {
+      if {[$tap yMin] >= [$box yMax] || [$tap yMax] <= [$box yMin]} continue
+      if {[$tap xMax] <= [$box xMin] || [$tap xMin] >= [$box xMax]} continue
+      if {[$tap xMin] - [$box xMin] < [$box xMax] - [$tap xMax]} {
+        set left [expr {max($left, [$tap xMax])}]
+      } else {
+        set right [expr {min($right, [$tap xMin])}]
+      }
+    }
+    lappend rows [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box yMin] $left $right [$row getOrient] 0 0]
+  }
+  if {[llength $rows] == 0} {
+    utl::error FLW 25 "bank $bank channel has no rows"
+  }
+
+  set wanted {}
+  foreach register $registers {
+    set pins [macro_pins [[$register findITerm QN] getNet] 2]
+    set side stack
+    set y [expr {([dict get $channel south] + [dict get $channel north]) / 2}]
+    if {[llength $pins] > 0} {
+      set sum 0
+      foreach pin $pins {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set sum [expr {$sum + $pin_y}]
+      }
+      set y [expr {$sum / [llength $pins]}]
+      if {[[[[lindex $pins 0] getInst] getMaster] getName] eq "fakeram7_256x256"} {
+        set side payload
+      }
+    }
+    lappend wanted [list $y $side $register]
+  }
+
+  foreach entry [lsort -real -index 0 $wanted] {
+    lassign $entry y side register
+    set width [[$register getMaster] getWidth]
+    set best -1
+    set best_distance 0
+    set column [expr {$side eq "payload" ? 5 : 6}]
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      set row [lindex $rows $index]
+      if {[lindex $row $column] >= $slots_per_side} continue
+      set distance [expr {abs([lindex $row 0] - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      utl::error FLW 26 "bank $bank channel has no slot left for [$register getName]"
+    }
+    lassign [lindex $rows $best] center bottom left right orient payload_count stack_count
+    if {$side eq "payload"} {
+      set x [expr {$left + $payload_count * $width}]
+      lset rows $best 5 [expr {$payload_count + 1}]
+    } else {
+      set x [expr {$right - ($stack_count + 1) * $width}]
+      set x [expr {$x - ($x - $left) % $site_width}]
+      lset rows $best 6 [expr {$stack_count + 1}]
+    }
+    $register setOrient $orient
+    $register setLocation $x $bottom
+    $register setPlacementStatus LOCKED
+    incr placed_launch
+  }
+}
+utl::info FLW 27 "$placed_launch launch registers set into their bank channels"
+
 # global placement
-# the bins are filled a little above the uniform density, which leaves room for repair and the tree
+# the bins are filled a little above the uniform density so that cells spread over the bands and the spine; the
+# routability mode may raise it, but not to the point of packing the spine
 set uniform_density [gpl::get_global_placement_uniform_density]
-set place_density [expr {$uniform_density + 0.2 * (1.0 - $uniform_density)}]
-global_placement -timing_driven -routability_driven -density $place_density
+set place_density [expr {$uniform_density + 0.1 * (1.0 - $uniform_density)}]
+global_placement -timing_driven -routability_driven -density $place_density -routability_max_density 0.85
 
 # scan chains
 # flops are ordered along a serpentine of vertical strips, west to east, and cut into 16 chains of equal length;
@@ -252,8 +361,10 @@ global_connect
 # repair
 estimate_parasitics -placement
 repair_design
+# setup repair aims 20 ps past zero for the tree and routing still to come; with the core's deep logic still
+# failing by hundreds of ps, only the worst quarter of the failing endpoints is worked on, which bounds the run
 if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -setup_margin 20 -repair_tns 25 -skip_last_gasp
 }
 
 # legal placement
@@ -263,6 +374,11 @@ optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {
   utl::error FLW 23 "$violations placement violations"
+}
+foreach registers [dict values $launch_registers] {
+  foreach register $registers {
+    $register setPlacementStatus PLACED
+  }
 }
 global_connect
 estimate_parasitics -placement
@@ -373,5 +489,11 @@ close $summary
 
 # congestion estimate
 # the clock is skipped, since its tree is not built yet, and one round of rip-up is enough for an estimate
+# the derating is set only here, because the placer reads it too and inflated its cells to 96% with it; M2 and M3
+# keep the platform's 25% for pin access, M4 keeps 20% for the macro pin stubs, and M5 to M7, which carry long
+# wires over the macros, keep 15%
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.15
 global_route -allow_congestion -congestion_iterations 1 -skip_large_fanout_nets 1000 -verbose \
   -congestion_report_file $report_dir/congestion.rpt

@@ -16,12 +16,17 @@ name = "shift"
 sdc = ["constraints/ridgeback_fre.shift.sdc"]
 
 # the specification gives the scan ports a budget in shift only; in func they
-# carry no data and get half a period, as the replay ports do
+# carry no data, and scan_out keeps 200 ps because every chain ends on a
+# falling-edge flop
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.2]
 
 [[macro]]
 name = "fakeram7_256x256"
