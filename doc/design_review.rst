@@ -29,8 +29,8 @@ Findings
      - high
      - The grant pipeline keeps a `next` field per grant in flight (at most
        ten). A park that chains behind a granted entry writes it, the page
-       check takes the next head from it, and a park in the check cycle is
-       settled inside the tail loop.
+       check takes the next head from it, and a park decided in the check
+       cycle gives the new head from the A1 register in the next cycle.
      - `+test=late_append`; the pipeline model
    * - DR2
      - A stall found in A1 with a registered `ready` loses the beat that the

@@ -176,16 +176,25 @@ replay port or squashed) and `port` (the replay port of those beats).
 In A1, a beat of stream s chains behind the newest beat of s among older ports
 of the same cycle, or else behind `tail[s]`. The tail loop is one cycle over
 all four ports: the new `tail[s]` is the entry of the youngest port that
-parked into s. A beat that chains behind an existing entry e queues the link
-write `link[e] = new entry` into the link queue of e's bank. If e is in the
-in-flight grant table (described under Replay), the new entry is also written
-into e's `next` field. A beat into an empty stream sets `head`. If it is a
-miss, the stream starts stopped on the beat's table index, and otherwise it is
-released. The stop is written at the end of A1 from the miss bit, and the
-index one cycle later from the lookup that the fault reporter registers at the
-end of A1. The stream cannot be picked in between because it is already
-stopped. A miss that chains in cycle 5 behind an entry that passes its page
-check finds the stream released, and is caught at its own page check
+parked into s. The A1 register keeps, for each port, whether it parked, its
+stream, its new entry, whether it chains behind the tail or behind an older
+port, and its miss bit, and the tracker writes `tail`, `head`, `head_valid`
+and the stop from it at the end of the next cycle, so the park decision
+drives no per-stream register. The tail loop of the next A1 takes the tail
+and the live bit of a stream parked into in the previous cycle from the A1
+register, by stream number, so the loop still closes in one cycle. A beat
+that chains behind an existing entry e queues the link write `link[e] = new
+entry` into the link queue of e's bank. If e is in the in-flight grant table
+(described under Replay), the new entry is also written into e's `next`
+field. A beat whose stream has no valid head when the A1 register is applied
+sets `head`. If it is a miss, the stream starts stopped on the beat's table
+index, and otherwise it is released. The stop, its index and `head_valid` are
+written at the same edge, the index from the lookup that the fault reporter
+registers at the end of A1, so the stream cannot be picked before it is
+stopped. A beat that chains in cycle 5 behind an entry that passes its
+page check finds the stream empty in cycle 6 and starts it again. A miss that
+chains in cycle 4 behind an entry that passes its page check becomes the head
+in cycle 5, finds the stream released, and is caught at its own page check
 instead.
 
 `parked[s]` is registered. It is loaded with the OR of
@@ -269,20 +278,23 @@ for the egress and one for the west band, and the tracker acts on them in
 cycle 5. A squashed beat's stream stops on the index, `head` stays on the
 entry and `outstanding` is decremented. Otherwise the entry is freed and the
 head moves on. The stream is empty if the entry was the tail at the check and
-nothing has chained behind it since. Else the new head is the park's new entry
-if it chains behind the entry in cycle 5, else the `next` field if set, else
-the link read. In both cases `busy` clears at edge 6, and the stream can be
-picked again in cycle 6, so one stream alone replays one beat every seven
-cycles. The squash register reaches the egress in cycle 5.
+nothing has chained behind it before cycle 5. Else the new head is the new
+entry of a park in the A1 register (decided in cycle 4) that chains behind
+the entry, else the `next` field if set, else the link read. In both cases
+`busy` clears at edge 6, and the stream can be picked again in cycle 6, so one
+stream alone replays one beat every seven cycles. The squash register reaches the egress in cycle 5.
 
 The grant pipeline of the arbiter is the in-flight grant table, stages 0 to 5,
 two slots a stage, each with stream, entry, `next_valid` and `next`. A link for an
 entry granted in cycle 0 that was queued by a park whose A1 was cycle 0 or
 earlier reaches the bank's queue at edge 2 at the latest, so it is in the link
 SRAM or in the queue when the read is launched in cycle 2, and the read takes
-it through the bypass. A park whose A1 is in cycles 0 to 4 and that chains
-behind the granted entry also writes the `next` field, and one in cycle 5 is
-settled inside the tail loop.
+it through the bypass. A park whose A1 is in cycles 0 to 3 and that chains
+behind the granted entry also writes the `next` field, from the A1 register in
+the cycle after its A1, when the grant has moved one stage on. One whose A1 is
+cycle 4 compares its tail with the entry at the page check in A1, registers
+the match, and gives the new head from the A1 register in cycle 5; one in
+cycle 5 starts the emptied stream again in cycle 6.
 
 Links
 -----
@@ -307,7 +319,7 @@ counter. The bypass compares the queue as it stands during
 cycle 2; a write pushed at the edge that ends cycle 2 is not seen, and need
 not be, because its park also wrote the `next` field. A link word that was
 never written reads as unknown and is never used, since the page check takes
-the tail, then a park in the same cycle, then `next`, and only then the link
+the tail, then a park in the A1 register, then `next`, and only then the link
 read.
 
 Egress and credits

@@ -146,7 +146,7 @@ module fre_fault_reporter (
     end
   end
 
-  // The stop index of a miss is written by the tracker a cycle after its park, so the match vector is
+  // the stop index of a miss is written by the tracker a cycle after its park, so the match vector is
   // registered and encoded in that cycle.
   reg [15:0] index_match [0:3];
 
@@ -176,8 +176,8 @@ module fre_fault_reporter (
   end
 
   // free entries after this edge's opens and frees
-  // The free count is taken before the opens, and the opens only select the threshold, so that the
-  // park decision reaches this register through a few gates. A resume frees only a valid entry, so
+  // the free count is taken before the opens, and the opens only select the threshold, so that the
+  // park decision reaches this register through a few gates. a resume frees only a valid entry, so
   // it adds one to the count rather than going through the entry decode.
   reg [4:0] free_live;
   reg [2:0] open_total;
@@ -343,7 +343,7 @@ module fre_fault_reporter (
   assign check_squash[0] = check_valid[0] && check_match[0] != 16'd0;
   assign check_squash[1] = check_valid[1] && check_match[1] != 16'd0;
 
-  // The result is registered and acts in cycle 5. The egress and the west band get copies of their own,
+  // the result is registered and acts in cycle 5. the egress and the west band get copies of their own,
   // so that neither pulls the other's register across the die.
   always @(posedge clk) begin
     if (reset) begin

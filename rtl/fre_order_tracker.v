@@ -15,8 +15,9 @@ module fre_order_tracker #(
   output [3:0] chain_tail,
   output [15:0] chain_older,
   output [43:0] tail_entry,
-  input [3:0] park_take,
-  input [43:0] park_entry,
+  input [3:0] park_write_valid,
+  input [3:0] link_write_tail,
+  input [43:0] link_write_next,
   input [15:0] fault_index,
 
   input resume_applied,
@@ -28,7 +29,6 @@ module fre_order_tracker #(
   input [13:0] check_stream,
   input [21:0] check_entry,
 
-  input [21:0] result_entry,
   input [1:0] result_next_valid,
   input [21:0] result_next,
   input [21:0] result_link,
@@ -69,8 +69,6 @@ module fre_order_tracker #(
   reg [4*STREAMS-1:0] outstanding;
   reg [STREAMS-1:0] replay_port;
   reg [STREAMS-1:0] in_flight;
-  reg [STREAMS-1:0] stop_pending;
-  reg [2*STREAMS-1:0] stop_port;
 
   // streams of the four ports, decoded at the ingress
   reg [6:0] port_stream [0:3];
@@ -112,6 +110,35 @@ module fre_order_tracker #(
     end
   endfunction
 
+  // stream, order and miss of each port, kept with the a1 register
+  reg [6:0] a1_stream [0:3];
+  reg [STREAMS-1:0] a1_select [0:3];
+  reg [3:0] a1_first;
+  reg [3:0] a1_miss;
+  reg [3:0] a1_behind_check [0:1];
+
+  // the parks in the a1 register reach the stream state a cycle later. the tail loop takes their
+  // entries by stream number, so it works as if the state had been written at the decision.
+  reg [3:0] recent [0:3];
+  reg [3:0] recent_hit;
+  reg [10:0] recent_entry [0:3];
+
+  always @* begin : recent_parks
+    integer p;
+    integer q;
+    for (p = 0; p < 4; p = p + 1) begin
+      recent_hit[p] = 1'b0;
+      recent_entry[p] = 11'd0;
+      for (q = 0; q < 4; q = q + 1) begin
+        recent[p][q] = park_write_valid[q] && a1_stream[q] == port_stream[p];
+        if (recent[p][q]) begin
+          recent_hit[p] = 1'b1;
+          recent_entry[p] = link_write_next[q*11 +: 11];
+        end
+      end
+    end
+  end
+
   // tail loop over the eligible ports
   reg [3:0] older_same [0:3];
   reg [3:0] older_chain [0:3];
@@ -134,10 +161,20 @@ module fre_order_tracker #(
           older_chain[p] = 4'd1 << q;
       end
       first_of_stream[p] = older_same[p] == 4'd0;
-      stream_live[p] = (head_live & port_select[p]) != {STREAMS{1'b0}};
+      stream_live[p] = recent_hit[p] || (head_live & port_select[p]) != {STREAMS{1'b0}};
       chain_to_tail[p] = a1_eligible[p] && first_of_stream[p] && stream_live[p];
-      port_tail[p] = select_entry(port_select[p], tail);
+      port_tail[p] = recent_hit[p] ? recent_entry[p] : select_entry(port_select[p], tail);
     end
+  end
+
+  always @(posedge clk) begin : a1_register
+    integer p;
+    for (p = 0; p < 4; p = p + 1) begin
+      a1_stream[p] <= port_stream[p];
+      a1_select[p] <= port_select[p];
+    end
+    a1_first <= first_of_stream;
+    a1_miss <= head_miss;
   end
 
   genvar gp;
@@ -166,8 +203,15 @@ module fre_order_tracker #(
 
   // page check of cycle 4, registered for the head move in cycle 5
   reg [STREAMS-1:0] result_select [0:1];
-  reg [6:0] result_stream [0:1];
   reg [1:0] result_tail;
+  reg [1:0] check_tail;
+
+  always @* begin : checked_tail
+    integer g;
+    for (g = 0; g < 2; g = g + 1) begin
+      check_tail[g] = select_entry({{(STREAMS-1){1'b0}}, 1'b1} << check_stream[g*7 +: 7], tail) == check_entry[g*11 +: 11];
+    end
+  end
 
   always @(posedge clk) begin : check_register
     integer g;
@@ -176,15 +220,27 @@ module fre_order_tracker #(
         result_select[g] <= {STREAMS{1'b0}};
       else
         result_select[g] <= {{(STREAMS-1){1'b0}}, check_valid[g]} << check_stream[g*7 +: 7];
-      result_stream[g] <= check_stream[g*7 +: 7];
-      result_tail[g] <= select_entry({{(STREAMS-1){1'b0}}, 1'b1} << check_stream[g*7 +: 7], tail) == check_entry[g*11 +: 11];
+      result_tail[g] <= check_tail[g];
+    end
+  end
+
+  // ports chaining behind the entry at the page check, for the head move in the next cycle
+  // the tail is taken from the checked stream rather than from the port, to keep the port's tail
+  // lookup off this register.
+  always @(posedge clk) begin : behind_check
+    integer g;
+    integer p;
+    for (g = 0; g < 2; g = g + 1) begin
+      for (p = 0; p < 4; p = p + 1) begin
+        a1_behind_check[g][p] <= chain_to_tail[p] && port_stream[p] == check_stream[g*7 +: 7] && (recent_hit[p] ? recent_entry[p] == check_entry[g*11 +: 11] : check_tail[g]);
+      end
     end
   end
 
   // head move of a passed entry
-  // Only the first beat of a stream in the cycle chains behind its tail, so at most one port settles
-  // each check, and the park decision enables the settle without selecting its entry. The checked
-  // stream has a live head, so its number stands in for the live test of the port's stream.
+  // a park in the a1 register that chained behind the checked entry gives the new head. only the first
+  // beat of a stream in a cycle chains behind its tail, so at most one port settles each check. a park
+  // decided in this cycle behind the checked entry is applied in the next, and finds the stream empty.
   reg [3:0] settle_port [0:1];
   reg [1:0] settle;
   reg [10:0] settle_entry [0:1];
@@ -198,11 +254,11 @@ module fre_order_tracker #(
       settle[g] = 1'b0;
       settle_entry[g] = 11'd0;
       for (p = 0; p < 4; p = p + 1) begin
-        settle_port[g][p] = a1_eligible[p] && first_of_stream[p] && port_stream[p] == result_stream[g] && port_tail[p] == result_entry[g*11 +: 11];
-        if (settle_port[g][p])
-          settle_entry[g] = settle_entry[g] | park_entry[p*11 +: 11];
-        if (settle_port[g][p] && park_take[p])
+        settle_port[g][p] = link_write_tail[p] && a1_behind_check[g][p];
+        if (settle_port[g][p]) begin
           settle[g] = 1'b1;
+          settle_entry[g] = link_write_next[p*11 +: 11];
+        end
       end
       if (settle[g])
         next_head[g] = settle_entry[g];
@@ -227,12 +283,12 @@ module fre_order_tracker #(
     end
   end
 
-  // per stream state
+  // per stream state, with the parks of the a1 register
   genvar gs;
   generate
     for (gs = 0; gs < STREAMS; gs = gs + 1) begin : g_stream
       reg [3:0] port_hit;
-      reg [3:0] port_first;
+      reg first_hit;
       reg starts;
       reg [10:0] start_entry;
       reg start_stop;
@@ -242,31 +298,31 @@ module fre_order_tracker #(
       reg [1:0] check_hit;
       reg [1:0] grant_hit;
 
-      // The entries are chosen without the park decision, which only enables the update. The stream's
-      // own live bit stands in for the port's live test.
+      // a first beat starts the stream if the head is not live now. that also covers a beat that
+      // chained behind an entry whose page check emptied the stream in the decision cycle.
       always @* begin : events
         integer p;
         integer g;
-        starts = 1'b0;
+        first_hit = 1'b0;
         start_entry = 11'd0;
         start_stop = 1'b0;
         start_port = 2'd0;
         ends = 1'b0;
         end_entry = 11'd0;
         for (p = 0; p < 4; p = p + 1) begin
-          port_hit[p] = port_select[p][gs];
-          port_first[p] = port_hit[p] && a1_eligible[p] && first_of_stream[p];
-          if (port_first[p]) begin
-            start_entry = park_entry[p*11 +: 11];
-            start_stop = head_miss[p];
+          port_hit[p] = park_write_valid[p] && a1_select[p][gs];
+          if (port_hit[p] && a1_first[p]) begin
+            first_hit = 1'b1;
+            start_entry = link_write_next[p*11 +: 11];
+            start_stop = a1_miss[p];
             start_port = p[1:0];
           end
-          starts = starts || (port_first[p] && !head_live[gs] && park_take[p]);
-          if (port_hit[p] && park_take[p]) begin
+          if (port_hit[p]) begin
             ends = 1'b1;
-            end_entry = park_entry[p*11 +: 11];
+            end_entry = link_write_next[p*11 +: 11];
           end
         end
+        starts = first_hit && !head_live[gs];
         for (g = 0; g < 2; g = g + 1) begin
           check_hit[g] = result_select[g][gs];
           grant_hit[g] = grant_select[g*STREAMS + gs];
@@ -279,15 +335,14 @@ module fre_order_tracker #(
       wire [3:0] squash_index = check_slot ? result_stop_index[7:4] : result_stop_index[3:0];
       wire squash_stop = !squash_released[check_slot];
 
-      wire [1:0] pending_port = stop_port[gs*2 +: 2];
-      wire [3:0] pending_index = fault_index[pending_port*4 +: 4];
-      wire pending_stop = !start_released[pending_port];
+      wire [3:0] start_index = fault_index[start_port*4 +: 4];
+      wire start_stopped = start_stop && !start_released[start_port];
 
       wire [3:0] count = outstanding[gs*4 +: 4];
       wire granted = grant_hit != 2'd0;
       wire accepted = accept_select[gs];
 
-      // The grant register is taken a cycle after the pick. The arbiter leaves out the streams in its
+      // the grant register is taken a cycle after the pick. the arbiter leaves out the streams in its
       // grant register, so a stream cannot be picked again before it is busy.
       wire [3:0] count_left = count - {3'd0, squashed} - {3'd0, accepted};
       wire [3:0] count_next = granted ? count_left + 4'd1 : count_left;
@@ -302,12 +357,10 @@ module fre_order_tracker #(
           in_flight[gs] <= 1'b0;
           replay_port[gs] <= 1'b0;
           parked[gs] <= 1'b0;
-          stop_pending[gs] <= 1'b0;
         end else begin
           head_live[gs] <= live_next;
           outstanding[gs*4 +: 4] <= count_next;
           in_flight[gs] <= count_next != 4'd0;
-          stop_pending[gs] <= starts && start_stop;
 
           // a granted stream has a live head, so the grant need not reach this register
           parked[gs] <= live_next || count_left != 4'd0 || port_holds[gs];
@@ -318,11 +371,9 @@ module fre_order_tracker #(
             busy[gs] <= 1'b0;
           end
 
-          // a miss stops its new stream at once, and the index follows a cycle later
+          // a miss starts stopped, on the index registered with the a1 register
           if (starts)
-            stopped[gs] <= start_stop;
-          else if (stop_pending[gs])
-            stopped[gs] <= pending_stop;
+            stopped[gs] <= start_stopped;
           else if (squashed)
             stopped[gs] <= squash_stop;
           else if (resume_applied && stop_index[gs*4 +: 4] == resume_index)
@@ -333,9 +384,7 @@ module fre_order_tracker #(
       always @(posedge clk) begin
         if (starts) begin
           head[gs*11 +: 11] <= start_entry;
-          stop_port[gs*2 +: 2] <= start_port;
-        end else if (stop_pending[gs]) begin
-          stop_index[gs*4 +: 4] <= pending_index;
+          stop_index[gs*4 +: 4] <= start_index;
         end else if (squashed) begin
           stop_index[gs*4 +: 4] <= squash_index;
         end else if (passed) begin
@@ -357,8 +406,7 @@ module fre_order_tracker #(
           assert (check_hit != 2'b11);
           assert (!(check_hit != 2'd0 && !busy[gs]));
           assert (!(busy[gs] && !head_live[gs]));
-          assert (!(starts && head_live[gs]));
-          assert (!(stop_pending[gs] && (starts || squashed || passed || granted)));
+          assert (!(starts && (squashed || passed || granted)));
           assert ({1'b0, count} >= {4'd0, squashed} + {4'd0, accepted});
           assert (count <= 4'd10);
           assert (in_flight[gs] == (count != 4'd0));

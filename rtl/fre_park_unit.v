@@ -16,7 +16,6 @@ module fre_park_unit (
   input [3:0] chain_tail,
   input [15:0] chain_older,
   input [43:0] tail_entry,
-  output [43:0] park_entry,
 
   input [7:0] grant_banks,
   input [7:0] link_queue_pop,
@@ -33,6 +32,7 @@ module fre_park_unit (
   output reg [11:0] link_write_bank,
   output reg [31:0] link_write_index,
   output reg [43:0] link_write_next,
+  output reg [3:0] link_write_tail,
 
   output reg [3:0] park_transfer,
   output reg stall_found,
@@ -110,8 +110,8 @@ module fre_park_unit (
 
   wire [7:0] bank_open = reserve_valid & ~grant_banks;
 
-  // All eight banks are registered in order of preference, and the open ones are counted off in
-  // that order, so the picks need no compare in this cycle. The bank check takes thresholds of the
+  // all eight banks are registered in order of preference, and the open ones are counted off in
+  // that order, so the picks need no compare in this cycle. the bank check takes thresholds of the
   // open banks, two halves of four, rather than a count.
   reg [7:0] position_open;
   reg [10:0] position_entry [0:7];
@@ -184,11 +184,6 @@ module fre_park_unit (
   end
 
   genvar gp;
-  generate
-    for (gp = 0; gp < 4; gp = gp + 1) begin : g_entry
-      assign park_entry[gp*11 +: 11] = port_entry[gp];
-    end
-  endgenerate
 
   // link target of each port
   reg [3:0] link_needed;
@@ -265,9 +260,11 @@ module fre_park_unit (
     if (reset) begin
       park_write_valid <= 4'd0;
       link_write_valid <= 4'd0;
+      link_write_tail <= 4'd0;
     end else begin
       park_write_valid <= take;
       link_write_valid <= take & link_needed;
+      link_write_tail <= take & chain_tail;
     end
   end
 
@@ -305,8 +302,8 @@ module fre_park_unit (
   endgenerate
 
   // link credits
-  // The counter takes the link writes from the a1 register, a cycle after their decision, so that the
-  // decision does not feed it. The room check takes off the writes still in the a1 register, and is
+  // the counter takes the link writes from the a1 register, a cycle after their decision, so that the
+  // decision does not feed it. the room check takes off the writes still in the a1 register, and is
   // registered from the next counter and the writes going into the a1 register.
   reg [3:0] credit_next [0:7];
   reg [2:0] link_entering [0:7];
@@ -426,8 +423,8 @@ module fre_park_unit (
       wire first_found = |group_any;
       wire [7:0] first_index = {encode16(group_first), encode16(bit_first)};
 
-      // Each bank holds a reserved entry and a spare outside its map, refilled from the map when either
-      // is empty. The refill depends on registers only, so the pick moves the spare up and touches no map bit.
+      // each bank holds a reserved entry and a spare outside its map, refilled from the map when either
+      // is empty. the refill depends on registers only, so the pick moves the spare up and touches no map bit.
       wire fill = !(reserve_valid[gb] && spare_valid[gb]) && first_found && !reset;
       wire keep_reserve = reserve_valid[gb] && !bank_picked[gb];
       wire [8:0] free_next = free_count[gb*9 +: 9] + {8'd0, bank_freed[gb]} - {8'd0, bank_written[gb]};

@@ -23,10 +23,9 @@ module fre_replay_arbiter #(
   output [1:0] result_next_valid,
   output [21:0] result_next,
 
-  input [3:0] park_take,
-  input [3:0] chain_tail,
-  input [43:0] tail_entry,
-  input [43:0] park_entry,
+  input [3:0] link_write_tail,
+  input [43:0] link_write_target,
+  input [43:0] link_write_next,
 
   input [1:0] squash,
   input [1:0] accept_valid
@@ -89,7 +88,7 @@ module fre_replay_arbiter #(
   reg [3:0] credit [0:1];
   reg [1:0] accept_west;
 
-  // The slots swap roles every cycle, so the priority register is kept in one copy for every 4 streams
+  // the slots swap roles every cycle, so the priority register is kept in one copy for every 4 streams
   // to keep its fanout low, and the round-robin pointers are kept by role rather than by slot.
   always @(posedge clk) begin
     if (reset)
@@ -116,7 +115,7 @@ module fre_replay_arbiter #(
     end
   end
 
-  // A credit comes from the counter, or from an accept or a squash returned in this cycle. The counter
+  // a credit comes from the counter, or from an accept or a squash returned in this cycle. the counter
   // takes the grant register rather than the pick, so the grant still in that register is taken off here.
   wire [1:0] credit_ok;
 
@@ -136,7 +135,7 @@ module fre_replay_arbiter #(
     end
   end
 
-  // The follower searches once for every bank the leader might take, in parallel with the leader's
+  // the follower searches once for every bank the leader might take, in parallel with the leader's
   // search, and the leader's bank selects the result.
   wire lead_credit = lead_slot[0] ? credit_ok[1] : credit_ok[0];
   wire follow_credit = lead_slot[0] ? credit_ok[0] : credit_ok[1];
@@ -145,7 +144,7 @@ module fre_replay_arbiter #(
   wire [STREAMS-1:0] follow_alone = round_robin(follow_request, follow_after);
   wire lead_valid = lead_credit && lead_request != {STREAMS{1'b0}};
 
-  // The validity of each search is reduced beside the search, so that the grant register takes the
+  // the validity of each search is reduced beside the search, so that the grant register takes the
   // one-hot picks and the credits only.
   reg [STREAMS-1:0] follow_beside [0:7];
   reg [7:0] follow_beside_any;
@@ -258,6 +257,8 @@ module fre_replay_arbiter #(
   end
 
   // a park that chains behind a granted entry leaves its entry in the next field
+  // the write comes from the a1 register, a cycle after the decision, and finds the grant one stage on.
+  // a park whose grant has reached stage 5 by then is settled by the tracker at the head move.
   reg [1:0] append [0:4];
   reg [10:0] append_entry [0:4][0:1];
 
@@ -270,9 +271,9 @@ module fre_replay_arbiter #(
         append[k][g] = 1'b0;
         append_entry[k][g] = 11'd0;
         for (p = 0; p < 4; p = p + 1) begin
-          if (stage_valid[k][g] && park_take[p] && chain_tail[p] && tail_entry[p*11 +: 11] == stage_entry[k][g*11 +: 11]) begin
+          if (stage_valid[k][g] && link_write_tail[p] && link_write_target[p*11 +: 11] == stage_entry[k][g*11 +: 11]) begin
             append[k][g] = 1'b1;
-            append_entry[k][g] = park_entry[p*11 +: 11];
+            append_entry[k][g] = link_write_next[p*11 +: 11];
           end
         end
       end

@@ -199,7 +199,6 @@ module ridgeback_fre #(
   wire [3:0] chain_tail;
   wire [15:0] chain_older;
   wire [43:0] tail_entry;
-  wire [43:0] park_entry;
   wire [15:0] fault_index;
 
   wire [3:0] park_write_valid;
@@ -210,6 +209,8 @@ module ridgeback_fre #(
   wire [11:0] link_write_bank;
   wire [31:0] link_write_index;
   wire [43:0] link_write_next;
+  wire [3:0] link_write_tail;
+  wire [43:0] link_write_target;
 
   wire [1:0] grant_valid;
   wire [5:0] grant_bank;
@@ -252,6 +253,13 @@ module ridgeback_fre #(
   wire [4:0] fault_entries_used;
   wire [3:0] endpoint;
 
+  genvar gw;
+  generate
+    for (gw = 0; gw < 4; gw = gw + 1) begin : g_link_target
+      assign link_write_target[gw*11 +: 11] = {link_write_bank[gw*3 +: 3], link_write_index[gw*8 +: 8]};
+    end
+  endgenerate
+
   fre_park_unit u_park_unit (
     .clk(clk),
     .reset(core_reset),
@@ -268,7 +276,6 @@ module ridgeback_fre #(
     .chain_tail(chain_tail),
     .chain_older(chain_older),
     .tail_entry(tail_entry),
-    .park_entry(park_entry),
     .grant_banks(grant_banks),
     .link_queue_pop(link_queue_pop),
     .result_valid(result_valid),
@@ -282,6 +289,7 @@ module ridgeback_fre #(
     .link_write_bank(link_write_bank),
     .link_write_index(link_write_index),
     .link_write_next(link_write_next),
+    .link_write_tail(link_write_tail),
     .park_transfer(park_transfer),
     .stall_found(stall_found),
     .park_stall_live(park_stall_live),
@@ -303,8 +311,9 @@ module ridgeback_fre #(
     .chain_tail(chain_tail),
     .chain_older(chain_older),
     .tail_entry(tail_entry),
-    .park_take(head_take),
-    .park_entry(park_entry),
+    .park_write_valid(park_write_valid),
+    .link_write_tail(link_write_tail),
+    .link_write_next(link_write_next),
     .fault_index(fault_index),
     .resume_applied(resume_applied),
     .resume_index(resume_index),
@@ -312,7 +321,6 @@ module ridgeback_fre #(
     .check_valid(check_valid),
     .check_stream(check_stream),
     .check_entry(check_entry),
-    .result_entry(result_entry),
     .result_next_valid(result_next_valid),
     .result_next(result_next),
     .result_link(result_link),
@@ -381,10 +389,9 @@ module ridgeback_fre #(
     .result_entry(result_entry),
     .result_next_valid(result_next_valid),
     .result_next(result_next),
-    .park_take(head_take),
-    .chain_tail(chain_tail),
-    .tail_entry(tail_entry),
-    .park_entry(park_entry),
+    .link_write_tail(link_write_tail),
+    .link_write_target(link_write_target),
+    .link_write_next(link_write_next),
     .squash(result_squash),
     .accept_valid(accept_valid)
   );
