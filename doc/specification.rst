@@ -481,8 +481,9 @@ Floorplan
 
 Banks 0 to 3 form a north row and banks 4 to 7 a south row, west to east,
 each against its edge. In a south bank the payload macro (MY, pins east) and
-the header-over-link stack (R0, pins west) face each other across a 10 um
-bank channel that holds the falling-edge launch registers. The north row is
+the header-over-link stack (R0, pins west) face each other across a 12 um
+bank channel that holds the falling-edge launch registers, each placed on
+the row of the macro pin it drives. The north row is
 the south row mirrored about the spine (payload R180, stack MX, link against
 the north edge), so every bank shows the spine the same pins at the same
 distance and one latency serves all banks. Between the rows a
@@ -493,11 +494,15 @@ spine.
 
 The die is derived in the floorplan script from the synthesized cell area,
 with every flop counted at its scan twin's area: the area that the macros and
-their 1 um halos leave free is the cell area over 0.53, and the outline is
-3:2. At commit 112c227 the scan-inserted cell area is 17,211 um2 and the
-macros with halos take 33,792 um2, which gives a die of 317.466 x 213.840 um
-(core 315.306 x 211.680 um). The plan's 292 x 195 um rested on 12,200 um2 of
-cells. Pins are placed by edge in pipe order: the park ports north to south
+their 2 um halos leave free is the cell area over 0.53, and the outline is
+3:2. At commit 75588a6 the scan-inserted cell area is 17,423 um2 and the
+macros with halos take 37,567 um2, which gives a die of 327.240 x 220.320 um
+(core 325.080 x 218.160 um). The plan's 292 x 195 um rested on 12,200 um2 of
+cells and 1 um halos. The halos are 2 um and the channels 12 um because M1 to
+M4 are blocked over the macros, so every west-to-east wire crosses a bank
+column in the spine or on M6 over the rows; the wider keep-outs keep cells
+off the macros' pin edges and give the spine more height (the run records
+give the congestion figures). Pins are placed by edge in pipe order: the park ports north to south
 on the west edge with `parked` at its south end, the replay ports on the east
 edge, fault records and resumes on the west half of the north edge, the
 AXI4-Lite slave in its middle, and `clk` at the middle of the south edge
@@ -507,7 +512,8 @@ Power grid
 ----------
 
 M1 and M2 carry the follow-pin rails. Straps run on M5 (0.12 um wide, 4.32 um
-pitch) and M6 (0.288 um, 5.44 um) over the core and the macros, whose M4
+pitch) and M6 (0.160 um, 5.44 um, narrow because M6 is the only horizontal
+signal layer over the macro rows) over the core and the macros, whose M4
 supply pins M5 takes up, on M7 (0.544 um, 21.76 um) and on M8 and M9 (1.6 um,
 19.2 um), which are the block's supply pins. The static drop has not been
 analysed yet.
