@@ -145,16 +145,12 @@ puts $handle [format "%-22s %9s %9d %9d %11.1f" total "" $flops $cells $area]
 close $handle
 
 # flat netlist
-# the stations are mapped inside their own boundaries, so each keeps its own gate of the gather and walker chains
-# along the spine; flattened together, ABC folds the eight stations' share into one tree in one place
+# the stations are flattened with the rest: mapped inside their own boundaries they kept each station's gate of the
+# gather chain, but the placement came out with twice the routing overflow and 780 ps worse setup
 design -load coarse
-setattr -mod -set keep_hierarchy 1 fre_bank_station*
 flatten
 opt -full
 map_cells
-setattr -mod -unset keep_hierarchy fre_bank_station*
-flatten
-opt_clean -purge
 
 setundef -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
