@@ -142,3 +142,63 @@ model:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/lint
+
+# four-state reset simulation
+# icarus cannot parse the concurrent assertions, so they are blanked, line for line, in a copy of the rtl; a
+# file named in FOUR_STATE_CASE replaces the rtl file of the same stem
+FOUR_STATE_CASE ?=
+FOUR_STATE_RTL := $(filter-out $(foreach case,$(FOUR_STATE_CASE),rtl/$(basename $(basename $(notdir $(case)))).v),$(RTL)) \
+  $(FOUR_STATE_CASE)
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SEQ_MODEL := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: four_state scan_flush
+
+four_state: FORCE
+	@rm -rf $(BUILD)/four_state
+	@mkdir -p $(BUILD)/four_state/rtl
+	@for file in tests/four_state/reset_tb.v $(FOUR_STATE_RTL) models/fakeram7_256x256.v $(SEQ_MODEL); do \
+	  test -f $$file || { echo "four_state FAIL: no $$file"; exit 1; }; done
+	@for file in $(FOUR_STATE_RTL); do \
+	  awk '/assert property/ {skip = 1} skip {print ""; if (/\);[[:space:]]*$$/) skip = 0; next} {print}' $$file \
+	    > $(BUILD)/four_state/rtl/$$(basename $$file) || exit 1; \
+	done
+	@iverilog -g2012 -o $(BUILD)/four_state/reset.vvp -s reset_tb $(if $(STREAMS),-Preset_tb.STREAMS=$(STREAMS)) \
+	  tests/four_state/reset_tb.v $(BUILD)/four_state/rtl/*.v models/*.v $(SEQ_MODEL) > $(BUILD)/four_state/compile.log 2>&1 \
+	  || { cat $(BUILD)/four_state/compile.log; echo "four_state FAIL: the bench does not compile"; exit 1; }
+	@timeout 300 vvp -n $(BUILD)/four_state/reset.vvp > $(BUILD)/four_state/reset.log 2>&1; status=$$?; \
+	  grep '^four_state' $(BUILD)/four_state/reset.log; \
+	  errors=$$(grep -c '^ERROR' $(BUILD)/four_state/reset.log); \
+	  if [ $$errors -ne 0 ]; then echo "four_state FAIL: $$errors assertion errors in $(BUILD)/four_state/reset.log"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^four_state PASS' $(BUILD)/four_state/reset.log; then \
+	    echo "four_state FAIL: simulation ended with status $$status"; exit 1; fi
+
+# scan flush of the placed netlist at 100 MHz
+# a sed script named in SCAN_FLUSH_CASE is applied to the netlist before simulation, and must change it
+SCAN_FLUSH_CASE ?=
+CELL_MODELS := $(SEQ_MODEL) $(foreach family,SIMPLE AO OA INVBUF,$(CELL_MODEL_DIR)/asap7sc7p5t_$(family)_RVT_TT_201020.v)
+
+scan_flush: FORCE
+	@rm -rf $(BUILD)/scan
+	@mkdir -p $(BUILD)/scan
+	@for file in $(PLACE_DB) tests/scan/write_netlist.tcl tests/scan/flush_tb.v $(CELL_MODELS) $(SCAN_FLUSH_CASE); do \
+	  test -f $$file || { echo "scan_flush FAIL: no $$file"; exit 1; }; done
+	@INPUT_DB=$(PLACE_DB) OUTPUT_NETLIST=$(BUILD)/scan/$(TOP).v CHAIN_FILE=$(BUILD)/scan/chains.txt \
+	  $(OPENROAD) -log $(BUILD)/scan/netlist.log tests/scan/write_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(BUILD)/scan/netlist.log; echo "scan_flush FAIL: the netlist was not written"; exit 1; }
+	@if [ -f $(BUILD)/place/scan_chains.txt ]; then \
+	  awk '$$1 ~ /^[0-9]+$$/ {print $$1, $$2}' $(BUILD)/place/scan_chains.txt > $(BUILD)/scan/stitched.txt; \
+	  awk '{print $$1, $$2}' $(BUILD)/scan/chains.txt | diff $(BUILD)/scan/stitched.txt - \
+	    || { echo "scan_flush FAIL: chain lengths in the netlist differ from scan_chains.txt"; exit 1; }; fi
+	@if [ -n "$(SCAN_FLUSH_CASE)" ]; then \
+	  sed -f $(SCAN_FLUSH_CASE) $(BUILD)/scan/$(TOP).v > $(BUILD)/scan/$(TOP).case.v; \
+	  if cmp -s $(BUILD)/scan/$(TOP).v $(BUILD)/scan/$(TOP).case.v; then \
+	    echo "scan_flush FAIL: $(SCAN_FLUSH_CASE) changes nothing in the netlist"; exit 1; fi; \
+	  mv $(BUILD)/scan/$(TOP).case.v $(BUILD)/scan/$(TOP).v; fi
+	@iverilog -g2012 -o $(BUILD)/scan/flush.vvp -s flush_tb tests/scan/flush_tb.v $(BUILD)/scan/$(TOP).v models/*.v \
+	  $(CELL_MODELS) > $(BUILD)/scan/compile.log 2>&1 \
+	  || { cat $(BUILD)/scan/compile.log; echo "scan_flush FAIL: the netlist does not compile"; exit 1; }
+	@timeout 3600 vvp -n $(BUILD)/scan/flush.vvp +chains=$(BUILD)/scan/chains.txt > $(BUILD)/scan/flush.log 2>&1; \
+	  status=$$?; cat $(BUILD)/scan/flush.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^scan_flush PASS' $(BUILD)/scan/flush.log; then \
+	    echo "scan_flush FAIL: simulation ended with status $$status"; exit 1; fi
