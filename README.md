@@ -17,52 +17,60 @@ notes are in `doc/`; the run records are in `runs/`.
 
 ## Targets and results
 
-Figures are from the run and commit named; "open" means not met or not yet
-measured.
+Figures are from the run and commit named. The block is placed, not yet
+routed, so timing is with ideal clocks and parasitics estimated from
+placement.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -722 ps after placement, ideal clocks | r02, 4263906 | open |
-| Hold at FF | 10 ps uncertainty | not run after placement | -- | open |
-| Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, cee3a06 | met |
-| Replay rate | 2 beats a cycle | 2.000 over 400 cycles | bench `workload`, cee3a06 | met |
-| Replay latency | 7 cycles from grant, every bank | asserted for every bank in every bench run; park to replay is 10 cycles at the ports | cee3a06 | met in simulation |
-| Planned size | 100,000 cells | 101,848 cells at STREAMS = 32 | r02, 4263906 | met (limit 1.5 times) |
-| Utilization | 53% | 52.8% at the floorplan | r02, 4263906 | met |
-| SLVT share | at most 25% | 0% | r02, 4263906 | met |
+| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -447 ps with setup repair at placement; -464 ps without | r04, 4263906 netlist with 98e8ebb scripts; r05, 98e8ebb RTL | open |
+| Hold at FF | 10 ps uncertainty | not repaired yet | -- | open |
+| Shift mode at 100 MHz | 10 ns | -3,692 ps at SS: `scan_en` is buffered as a chain | r04, 98e8ebb | open |
+| Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, 331542a | met |
+| Replay rate | 2 beats a cycle | 2.000 over 400 cycles | bench `workload`, 331542a | met |
+| Replay latency | 7 cycles from grant, every bank | asserted for every bank in every bench run | 331542a | met in simulation |
+| Planned size | 100,000 cells | 103,159 cells at STREAMS = 32 | r05, 98e8ebb | met (limit 1.5 times) |
+| Utilization | 53% | 52.9% at the floorplan | r05, 98e8ebb | met |
+| SLVT share | at most 25% | 0% | r05, 98e8ebb | met |
 | Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | no clock tree yet | -- | open |
-| Routing on M1 to M7 | no overflow | 103,311 overflow at placement | r02, 4263906 | open |
+| Routing on M1 to M7 | no overflow | 58,990 global-route overflow at placement | r05, 98e8ebb | open |
 | Static IR drop | 3% per rail | not run | -- | open |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | cee3a06 | met |
+| Scan chains | 16, flushed at 100 MHz | 16 chains of 1,529 to 1,531 flops flush | r05 (75588a6 placement) | met on that placement |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the block off. It also uses Yosys (with `read_slang`),
-OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`, all read in place, and Debian's `rumur` for `make model`.
+OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, all read in place, and Debian's
+`rumur` for `make model`.
 
 ## Use
 
-    make ci           # the test command: bench and mutants, flow through placement, constraint,
-                      # floorplan and early sign-off checks
+    make ci           # the test command: lock, design, bench and mutants; the flow through
+                      # placement; constraint, floorplan and early sign-off checks
     make test         # lock, design, bench and mutants only
     make model        # the Murphi models (outside CI)
     make place        # synthesis, floorplan, power grid, scan and placement
     make timing_place # placed timing at SS and FF in both modes
+    make four_state   # four-state reset simulation of the RTL
+    make scan_flush   # scan flush of the placed netlist
 
-`build/` holds every result; stages rerun when the content of their inputs
+`build/` holds every result; a stage reruns when the content of its inputs
 changes.
 
 ## Closed and open
 
-Closed: the specification, interface and design review (DR1 to DR13), the
-Murphi models, the RTL of every unit at full size, the testbench with its
-reference model (twelve runs passing, mutants caught), the constraints of
-both modes, and the flow through placement on the designed floorplan, with
-its constraint and floorplan checks.
+Closed: the specification, interface and design review (DR1 to DR14), the
+Murphi models, the RTL of every unit at full size with STREAMS set from the
+cell count, the testbench with its reference model (twelve runs passing,
+mutants caught), the constraints of both modes, the flow through placement
+on the designed floorplan with its constraint and floorplan checks, the
+four-state reset simulation and the scan flush.
 
-Open: setup timing after placement (the core's park decision and pick paths
-are still too deep), routing congestion at placement, and everything from
-the clock tree on (routing, GDS, the whole sign-off run, IR drop). The block
-is not signed off. Each open sign-off check is listed in `signoff/pending`.
+Open: setup timing after placement (the park decision and the arbiter's
+pick still span the west band), the `scan_en` tree for shift mode, routing
+congestion at the spine cut beside bank 1, and everything from the clock
+tree on (routing, GDS, the whole sign-off run, IR drop). The block is not
+signed off; each open check is listed in `signoff/pending`.
