@@ -14,6 +14,7 @@ r02    4263906   placement      -722.4      -1380.7   not run    103,311    --  
 r03    112c227   placement      -697.3      -1377.6   not run    64,569     --     17,211 um2   r03_core_timing_passes.rst
 r04    4263906   placement      -447.0      -1040.1   not run    35,058     --     16,838 um2   r04_placement_routability.rst
 r05    98e8ebb   placement      -463.6      -1173.2   not run    58,990     --     17,119 um2   r05_gather_chain.rst
+r06    e0d75cf   placement      -714.5      -1112.8   not run    95,771     --     17,058 um2   r06_fourth_pass.rst
 =====  ========  =============  ==========  ========  ========  ==========  =====  ===========  ==============================
 
 r04 is the routability scripts with setup repair at placement; every other

@@ -23,19 +23,19 @@ placement.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -447 ps with setup repair at placement; -464 ps without | r04, 4263906 netlist with 98e8ebb scripts; r05, 98e8ebb RTL | open |
+| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -714.5 ps at placement without repair; the best so far, -447 ps, was with repair on an earlier netlist | r06, e0d75cf; r04, 4263906 | open |
 | Hold at FF | 10 ps uncertainty | not repaired yet | -- | open |
 | Shift mode at 100 MHz | 10 ns | -3,692 ps at SS: `scan_en` is buffered as a chain | r04, 98e8ebb | open |
-| Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, 331542a | met |
-| Replay rate | 2 beats a cycle | 2.000 over 400 cycles | bench `workload`, 331542a | met |
-| Replay latency | 7 cycles from grant, every bank | asserted for every bank in every bench run | 331542a | met in simulation |
-| Planned size | 100,000 cells | 103,159 cells at STREAMS = 32 | r05, 98e8ebb | met (limit 1.5 times) |
-| Utilization | 53% | 52.9% at the floorplan | r05, 98e8ebb | met |
-| SLVT share | at most 25% | 0% | r05, 98e8ebb | met |
+| Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, 875d155 | met |
+| Replay rate | 2 beats a cycle | 2.000 over 400 cycles | bench `workload`, 875d155 | met |
+| Replay latency | 7 cycles from grant, every bank | asserted for every bank in every bench run | 875d155 | met in simulation |
+| Planned size | 100,000 cells | 102,873 cells at STREAMS = 32 | r06, e0d75cf | met (limit 1.5 times) |
+| Utilization | 53% | 52.8% at the floorplan | r06, e0d75cf | met |
+| SLVT share | at most 25% | 0% | r06, e0d75cf | met |
 | Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | no clock tree yet | -- | open |
-| Routing on M1 to M7 | no overflow | 58,990 global-route overflow at placement | r05, 98e8ebb | open |
+| Routing on M1 to M7 | no overflow | 95,771 global-route overflow at placement (35,058 to 95,771 over r04 to r06) | r06, e0d75cf | open |
 | Static IR drop | 3% per rail | not run | -- | open |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | cee3a06 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) | CI rehearsal, 875d155 | met |
 | Scan chains | 16, flushed at 100 MHz | 16 chains of 1,529 to 1,531 flops flush | r05 (75588a6 placement) | met on that placement |
 
 ## Tools
