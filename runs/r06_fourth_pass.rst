@@ -36,3 +36,10 @@ each is not enough to rank them; the paths are what decide the next step.
 Next: take the bank pick out of the reserve refill (refill from the A1
 register), register the arbiter's follower choice, build a tree for
 `scan_en`, and split the park bus at the spine cut beside bank 1.
+
+Scan flush of this placement (`make scan_flush`, Icarus with the kit's cell
+models, 6 minutes): all 16 chains of 1,533 to 1,535 flops return the
+2,112-bit pattern at 100 MHz::
+
+  scan_flush chain 15 PASS  1535 flops (176 falling), pattern returned inverted after 1534 cycles
+  scan_flush PASS: all 16 chains flush

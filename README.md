@@ -36,7 +36,7 @@ placement.
 | Routing on M1 to M7 | no overflow | 95,771 global-route overflow at placement (35,058 to 95,771 over r04 to r06) | r06, e0d75cf | open |
 | Static IR drop | 3% per rail | not run | -- | open |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) | CI rehearsal, 875d155 | met |
-| Scan chains | 16, flushed at 100 MHz | 16 chains of 1,529 to 1,531 flops flush | r05 (75588a6 placement) | met on that placement |
+| Scan chains | 16, flushed at 100 MHz | all 16 chains (1,533 to 1,535 flops) flush at 100 MHz | r06, e0d75cf | met on the placement |
 
 ## Tools
 
