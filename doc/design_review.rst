@@ -113,7 +113,7 @@ Findings
      - A store miss merges only into an entry marked write, else opens its
        own entry and record. The page check stops a beat while any entry
        holds its page.
-          - `+test=resume_race` (a store on a load-faulted page opens its own
+     - `+test=resume_race` (a store on a load-faulted page opens its own
        write entry and record, and stays back until that entry is
        resumed)
    * - DR12
@@ -124,7 +124,7 @@ Findings
      - The queue holds such a write for one cycle and keeps it visible to the
        bypass. The project's model of `fakeregfile_128x64` returns an unknown
        word on any same-word collision.
-          - assertion in `fre_bank_station` (seen to fire in `+test=workload`
+     - assertion in `fre_bank_station` (seen to fire in `+test=workload`
        with the hold taken out); the macro model's unknown word
    * - DR13
      - A core reset alone begins between two `axil_clk` edges while an
@@ -134,7 +134,7 @@ Findings
      - The core reset request lowers every ready first, and the core reset
        follows three cycles later, so taken accesses reach the core and are
        answered. Minimum lengths are given for both resets.
-          - `+test=reset_core`, `+test=reset_both`
+     - `+test=reset_core`, `+test=reset_both`
    * - DR14
      - Found by the pipeline model. A bank's first free index registered from
        the free map before the cycle's picks is stale when the bank is

@@ -26,42 +26,42 @@ STREAMS    32       Ordering streams, a multiple of 16 from 32 to 128
 Ports
 -----
 
-=====================  ====  ========  ==========================================
-Port                   Dir   Width     Use
-=====================  ====  ========  ==========================================
-clk                    in    1         core clock
-rst_n                  in    1         core reset, active low, asynchronous at the pin
-rst_axil_n             in    1         AXI4-Lite reset, active low, asynchronous at the pin
-half_rate_phase        in    1         phase of the endpoint's divide-by-two
-park0_valid .. 3       in    1         park beat offered
-park0_ready .. 3       out   1         park beat taken
-park0_beat .. 3        in    320       park beat
-parked                 out   STREAMS   stream has beats in the block
-replay0_valid, 1       out   1         replay beat offered
-replay0_ready, 1       in    1         replay beat taken
-replay0_beat, 1        out   320       replay beat
-fault_valid            out   1         fault record offered
-fault_ready            in    1         fault record taken
-fault_record           out   128       fault record
-resume_valid           in    1         resume command offered
-resume_ready           out   1         resume command taken
-resume_cmd             in    64        resume command
-axil_awvalid, ready    in, out  1      write address channel
-axil_awaddr            in    12        byte address
-axil_wvalid, wready    in, out  1      write data channel
-axil_wdata             in    32
-axil_wstrb             in    4
-axil_bvalid, bready    out, in  1      write response channel
-axil_bresp             out   2
-axil_arvalid, arready  in, out  1      read address channel
-axil_araddr            in    12
-axil_rvalid, rready    out, in  1      read data channel
-axil_rdata             out   32
-axil_rresp             out   2
-scan_en                in    1         scan shift enable, low in functional mode
-scan_in                in    16        scan chain inputs
-scan_out               out   16        scan chain outputs
-=====================  ====  ========  ==========================================
+=====================  =======  =======  ====================================================
+Port                   Dir      Width    Use
+=====================  =======  =======  ====================================================
+clk                    in       1        core clock
+rst_n                  in       1        core reset, active low, asynchronous at the pin
+rst_axil_n             in       1        AXI4-Lite reset, active low, asynchronous at the pin
+half_rate_phase        in       1        phase of the endpoint's divide-by-two
+park0_valid .. 3       in       1        park beat offered
+park0_ready .. 3       out      1        park beat taken
+park0_beat .. 3        in       320      park beat
+parked                 out      STREAMS  stream has beats in the block
+replay0_valid, 1       out      1        replay beat offered
+replay0_ready, 1       in       1        replay beat taken
+replay0_beat, 1        out      320      replay beat
+fault_valid            out      1        fault record offered
+fault_ready            in       1        fault record taken
+fault_record           out      128      fault record
+resume_valid           in       1        resume command offered
+resume_ready           out      1        resume command taken
+resume_cmd             in       64       resume command
+axil_awvalid, ready    in, out  1        write address channel
+axil_awaddr            in       12       byte address
+axil_wvalid, wready    in, out  1        write data channel
+axil_wdata             in       32
+axil_wstrb             in       4
+axil_bvalid, bready    out, in  1        write response channel
+axil_bresp             out      2
+axil_arvalid, arready  in, out  1        read address channel
+axil_araddr            in       12
+axil_rvalid, rready    out, in  1        read data channel
+axil_rdata             out      32
+axil_rresp             out      2
+scan_en                in       1        scan shift enable, low in functional mode
+scan_in                in       16       scan chain inputs
+scan_out               out      16       scan chain outputs
+=====================  =======  =======  ====================================================
 
 `scan_in` and `scan_out` are connected when the scan chains are stitched in
 the layout. In the RTL, `scan_out` is tied low.

@@ -1,23 +1,3 @@
--- Ridgeback-FRE message model (doc/models.rst, "Message model").
---
--- Agents: translation (sends park beats), the block (park decision, fault
--- table and records, order tracker, replay arbiter, page check), the host
--- (takes records, sends resumes, may also send bogus or duplicate resumes)
--- and the request merge (takes replay beats from the two replay ports).
--- Every step is atomic; a stop (from a merge into an empty stream or from a
--- page check) is written by a separate step, so a resume can act between the
--- decision that stops a stream and the write of the stop (DR3).
---
--- Checked: ownership (every valid entry is on exactly one stream's chain,
--- a freed entry is never replayed), data (each replayed beat is the one
--- parked), order (every stream replays in park order across both ports),
--- no stream stopped on a free index (DR3), no second record for one table
--- entry, a faulted beat never replayed before its entry is freed, a store
--- miss never merges into a load-only entry, and liveness: once translation
--- stops parking and the host only answers its records, no state is stuck
--- before every stream has drained, and every stopped stream's index will be
--- answered.
-
 const
   NS: 2;        -- ordering streams
   NP: 2;        -- pages

@@ -1,18 +1,3 @@
--- Ridgeback-FRE park and replay pipeline, cycle by cycle
--- (doc/models.rst, "Pipeline model").
---
--- One rule is one clock cycle.  Its parameters are the inputs of the cycle:
--- the beat each park port takes at the edge that ends it (only while that
--- port's registered ready is high) and the resume command taken into the
--- resume port register.  Cycle numbers below follow doc/specification.rst:
--- A1 in cycle k; A1 register k+1; station register k+2; payload write and
--- link-queue push at edge k+2 (queue) and k+3 (SRAM); grant register in
--- cycle 0, station command 1, SRAM read at the end of cycle 2 (bypass samples
--- the queue during cycle 2), walker register 3, page check 4, pick again 5.
---
--- Sizes: 2 park ports, 1 grant slot, 2 streams, 2 banks x 2 entries, 2 fault
--- table entries, 2 pages, link queue 2 per bank, at most NB beats in a run.
-
 const
   NPORT: 2;
   NS: 2;
@@ -25,7 +10,7 @@ const
   NB: 3;         -- beats taken at the park ports in one run
   NA: 4*NS;      -- beat alphabet: stream x {hit p0, load p0, load p1, store p0}
   NG: 5;         -- grant stages 0..4
-  -- Spec change from this model (doc/models.rst): the registered first-free
+  -- the registered first-free
   -- index is computed from the free map after this cycle's picks.  Set
   -- false for the literal reading (map before the picks): an entry is
   -- allocated twice.
@@ -631,4 +616,4 @@ invariant "one grant per stream"
   endforall;
 
 -- Liveness (every state can drain) is not checked here: rumur's liveness
--- pass did not finish in five minutes at this size (doc/models.rst).
+-- pass did not finish in five minutes at this size.

@@ -6,16 +6,16 @@ are at SS in `func` with ideal clocks and placement-estimated parasitics
 until a clock tree exists; TNS is in ns. Cell area is the standard-cell area
 of the netlist the run placed, macros excluded.
 
-=====  ========  =============  ==========  ========  ========  ==========  =====  ===========  ==============================
-Run    Commit    Stage reached  WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DRC    Cell area    Record
-=====  ========  =============  ==========  ========  ========  ==========  =====  ===========  ==============================
-r01    40d1ac7   placement      -1192.3     -5070     +19.5      not run    --     15,900 um2   r01_first_placement.rst
-r02    4263906   placement      -722.4      -1380.7   not run    103,311    --     16,838 um2   r02_streams_and_timing.rst
-r03    112c227   placement      -697.3      -1377.6   not run    64,569     --     17,211 um2   r03_core_timing_passes.rst
-r04    4263906   placement      -447.0      -1040.1   not run    35,058     --     16,838 um2   r04_placement_routability.rst
-r05    98e8ebb   placement      -463.6      -1173.2   not run    58,990     --     17,119 um2   r05_gather_chain.rst
-r06    e0d75cf   placement      -714.5      -1112.8   not run    95,771     --     17,058 um2   r06_fourth_pass.rst
-=====  ========  =============  ==========  ========  ========  ==========  =====  ===========  ==============================
+===  =======  =============  ========  ========  =======  ========  ===  ==========  ==============================
+Run  Commit   Stage reached  WNS (ps)  TNS (ns)  Hold ps  Overflow  DRC  Cell area   Record
+===  =======  =============  ========  ========  =======  ========  ===  ==========  ==============================
+r01  40d1ac7  placement      -1192.3   -5070     +19.5    not run   --   15,900 um2  first synthesis and placement
+r02  4263906  placement      -722.4    -1380.7   not run  103,311   --   16,838 um2  STREAMS, second timing pass
+r03  112c227  placement      -697.3    -1377.6   not run  64,569    --   17,211 um2  three core timing passes
+r04  4263906  placement      -447.0    -1040.1   not run  35,058    --   16,838 um2  routability and repair
+r05  98e8ebb  placement      -463.6    -1173.2   not run  58,990    --   17,119 um2  gather chain, station mapping
+r06  e0d75cf  placement      -714.5    -1112.8   not run  95,771    --   17,058 um2  fourth core pass, landed state
+===  =======  =============  ========  ========  =======  ========  ===  ==========  ==============================
 
 r04 is the routability scripts with setup repair at placement; every other
 row is without setup repair.

@@ -1,5 +1,5 @@
 r02: STREAMS from the cell count, second timing pass, first congestion figure
-============================================================================
+=============================================================================
 
 Commit 4263906 (STREAMS = 32, second timing pass of the core), flow scripts of
 e3c3870, placement without setup repair. Ideal clocks, parasitics estimated

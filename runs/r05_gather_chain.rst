@@ -1,5 +1,5 @@
 r05: read data gathered along the spine, and how the stations are mapped
-=======================================================================
+========================================================================
 
 Three placements with the routability scripts of 98e8ebb and no setup
 repair, to separate the effect of the gather chain (commit 75588a6) from

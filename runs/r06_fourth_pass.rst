@@ -1,5 +1,5 @@
 r06: the fourth core pass placed, the state that lands
-=====================================================
+======================================================
 
 Commit e0d75cf (fourth timing pass of the core: per-stream updates and
 `next`-field writes from the A1 register; stations flattened in synthesis),
