@@ -151,24 +151,37 @@ $(BUILD)/lint/cells.v: $(LINT_LIBS)
 
 # global and detailed route
 # ALLOW_CONGESTION=1 keeps a run going past global-route overflow and router violations, and GRT_ITERATIONS and
-# DRT_END_ITERATION cut the global and detailed route short; all three are for looking at a congested placement
+# DRT_END_ITERATION cut the global and detailed route short; all three are for looking at a congested placement.
+# the detailed route is a stage of its own that starts from the global route's database and guides, and runs on
+# DRT_THREADS threads (its first round on this design takes about 28 GB at four)
 ALLOW_CONGESTION ?= 0
 DRT_END_ITERATION ?=
 GRT_ITERATIONS ?=
+DRT_THREADS ?= 8
+GRT_DB := $(BUILD)/grt/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
 
-.PHONY: route final
+.PHONY: grt route final
+
+grt: $(GRT_DB)
+
+$(BUILD)/grt/inputs.sha1: flow/global_route.tcl flow/platform.tcl $(CTS_DB) $(FUNC_SDC) FORCE
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) GRT_ITERATIONS=$(GRT_ITERATIONS))
+
+$(GRT_DB): $(BUILD)/grt/inputs.sha1
+	INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ SDC=$(FUNC_SDC) CORNERS=SS REPORT_DIR=$(@D) \
+	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) GRT_ITERATIONS=$(GRT_ITERATIONS) \
+	  $(OPENROAD) -log $(@D)/global_route.log flow/global_route.tcl
 
 route: $(ROUTE_DB)
 
-$(BUILD)/route/inputs.sha1: flow/route.tcl flow/platform.tcl $(CTS_DB) $(FUNC_SDC) FORCE
-	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION=$(DRT_END_ITERATION) GRT_ITERATIONS=$(GRT_ITERATIONS))
+$(BUILD)/route/inputs.sha1: flow/detailed_route.tcl flow/platform.tcl $(GRT_DB) FORCE
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION=$(DRT_END_ITERATION) DRT_THREADS=$(DRT_THREADS))
 
 $(ROUTE_DB): $(BUILD)/route/inputs.sha1
-	INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ SDC=$(FUNC_SDC) CORNERS=SS REPORT_DIR=$(@D) \
-	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION=$(DRT_END_ITERATION) \
-	  GRT_ITERATIONS=$(GRT_ITERATIONS) \
-	  $(OPENROAD) -log $(@D)/route.log flow/route.tcl
+	INPUT_DB=$(GRT_DB) OUTPUT_DB=$@ REPORT_DIR=$(@D) VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" \
+	  ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION=$(DRT_END_ITERATION) \
+	  openroad -no_init -exit -threads $(DRT_THREADS) -log $(@D)/detailed_route.log flow/detailed_route.tcl
 
 # fill, final database, netlist and GDS
 FINAL_DB := $(BUILD)/final/$(TOP).odb

@@ -174,8 +174,8 @@ if {$antenna_rules > 0 && $diodes > 0} {
 }
 write_guides [file rootname $output_db].guide
 
-# the globally routed database lets the detailed route be run again on its own
-write_db [file rootname $output_db].grt.odb
+# the globally routed database and its guides let the detailed route be run again on its own
+write_db $output_db
 
 # timing at global route
 # a route left with overflow has no parasitics to estimate (EST-0005), and the placement estimate stands in
@@ -225,32 +225,8 @@ puts $handle [string trim [regsub {\[INFO GRT-\d+\] } $grt_wire_length {}]]
 puts $handle [format "total %.0f um" [wire_length_total $grt_wire_length]]
 close $handle
 
-# detailed route
-# the router's default of 64 rounds can be cut for a first look at a congested placement
-set drt_start [clock seconds]
-set drt_arguments [list -output_drc $report_dir/drc.rpt -verbose 1]
-if {[info exists ::env(DRT_END_ITERATION)] && $::env(DRT_END_ITERATION) ne ""} {
-  lappend drt_arguments -droute_end_iter $::env(DRT_END_ITERATION)
-}
-detailed_route {*}$drt_arguments
-set router_violations [drt::detailed_route_num_drvs]
-set antenna_violations [check_antennas -report_file $report_dir/antennas.txt]
-tee -quiet -variable drt_wire_length {report_wire_length -summary -detailed_route}
-
-write_db $output_db
-
-set handle [open $report_dir/detailed_route.txt w]
-puts $handle [format "runtime %.1f minutes" [expr {([clock seconds] - $drt_start) / 60.0}]]
-puts $handle "router violations $router_violations"
-puts $handle "nets over the antenna rules $antenna_violations"
-puts $handle ""
-puts $handle [string trim [regsub {\[INFO GRT-\d+\] } $drt_wire_length {}]]
-puts $handle [format "total %.0f um" [wire_length_total $drt_wire_length]]
-close $handle
-
-if {$total_overflow > 0 || $router_violations > 0 || $antenna_violations > 0} {
-  set message "global route overflow $total_overflow, router violations $router_violations,\
-    antenna violations $antenna_violations"
+if {$total_overflow > 0} {
+  set message "global route overflow $total_overflow"
   if {$allow_congestion} {
     utl::warn FLW 43 $message
   } else {
