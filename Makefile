@@ -197,6 +197,28 @@ $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) &: $(BUILD)/final/inputs.sha1
 	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$(FINAL_DB) OUTPUT_NETLIST=$(FINAL_NETLIST) OUTPUT_GDS=$(FINAL_GDS) REPORT_DIR=$(@D) \
 	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
+# hand-off views of the final layout: abstract LEF, SPEF, Liberty at SS, TT and FF (one session each, the typical
+# one first, since it extracts the SPEF that the others read), the netlist, the GDS and the constraints of both modes
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := TT SS FF
+
+.PHONY: views
+
+views: $(VIEW_DIR)/inputs.sha1
+	@rm -f $(VIEW_DIR)/$(TOP).spef
+	@for corner in $(VIEW_CORNERS); do \
+	  INPUT_DB=$(FINAL_DB) SDC=$(FUNC_SDC) CORNERS=$$corner VIEW_DIR=$(VIEW_DIR) VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" \
+	    $(OPENROAD) -log $(VIEW_DIR)/$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -3 $(VIEW_DIR)/$$corner.log; echo "views FAIL: the $$corner session stopped"; exit 1; }; \
+	done
+	cp $(FINAL_NETLIST) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
+	@for file in $(TOP).lef $(TOP).spef $(VIEW_CORNERS:%=$(TOP)_%.lib) $(TOP).v $(TOP).gds; do \
+	  test -s $(VIEW_DIR)/$$file || { echo "views FAIL: no $(VIEW_DIR)/$$file"; exit 1; }; done
+	@echo "views PASS: LEF, SPEF, Liberty at $(VIEW_CORNERS), netlist, GDS and constraints in $(VIEW_DIR)"
+
+$(VIEW_DIR)/inputs.sha1: flow/views.tcl flow/platform.tcl $(FINAL_DB) $(FUNC_SDC) FORCE
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS))
+
 # constraints on the placed design: every endpoint constrained, no loop, no name that matches nothing
 CONSTRAINT_LOGS := $(BUILD)/place/constraints_func.log $(BUILD)/place/constraints_shift.log
 
@@ -289,7 +311,7 @@ replay_latency: FORCE
 # unless the command gives SIGNOFF PASS and every own check passes
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RUN := signoff run signoff/$(TOP).toml -j 4
-OWN_CHECKS := scan_flush four_state check_clocks utilization slvt_share replay_latency
+OWN_CHECKS := scan_flush four_state check_clocks utilization slvt_share replay_latency views
 
 signoff: final
 	@mkdir -p $(SIGNOFF_DIR)
