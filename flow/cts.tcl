@@ -394,13 +394,23 @@ foreach inst [get_cells clock_mid_*] {
   }
 }
 
+# legal placement
+# the tree cells are legalized before they are balanced, since the legalizer moves the larger buffers out of the
+# crowded spine by several um, which the balance must see
+detailed_placement -max_displacement {100 100}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 75 "$violations placement violations after the tree"
+}
+
 # a resize moves no wire, so the parasitics are estimated once and the timer updates itself after each swap
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tolerance 5e-12
 set moves {}
 set balance_report {}
-for {set round 0} {$round < 8} {incr round} {
+proc balance_round {label resize} {
+  global levels tolerance moves balance_report gate_sizes buffer_sizes db
   dict for {level entries} $levels {
     sta::worst_slack_cmd max
     set sum 0.0
@@ -414,9 +424,13 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set target [expr {$sum / $count}]
     set resized 0
+    set low 0.0
+    set high 0.0
     foreach entry $entries times $deviations {
       set inst [lindex $entry 0]
       set deviation [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+      set low [expr {min($low, $deviation)}]
+      set high [expr {max($high, $deviation)}]
       set master [get_property $inst ref_name]
       set sizes [expr {[string match ICG* $master] ? $gate_sizes : $buffer_sizes}]
       set index [lsearch -exact $sizes $master]
@@ -427,23 +441,28 @@ for {set round 0} {$round < 8} {incr round} {
         set step -1
       }
       set name [get_full_name $inst]
-      if {$step == 0 || ($level eq "leaf" && [dict exists $moves $name] && [dict get $moves $name] == -$step)} continue
+      if {!$resize || $step == 0 || ($level eq "leaf" && [dict exists $moves $name] && [dict get $moves $name] == -$step)} continue
       dict set moves $name $step
       [sta::sta_to_db_inst $inst] swapMaster [$db findMaster [lindex $sizes [expr {$index + $step}]]]
       incr resized
     }
-    lappend balance_report [format "round %d %-6s mean %6.1f ps, %4d of %4d resized" $round $level \
-      [expr {$target * 1e12}] $resized [llength $entries]]
+    lappend balance_report [format "%-8s %-6s mean %6.1f ps, entries from %6.1f to %+6.1f ps, %4d of %4d resized" $label \
+      $level [expr {$target * 1e12}] [expr {$low * 1e12}] [expr {$high * 1e12}] $resized [llength $entries]]
   }
 }
-set tree_minutes [expr {([clock seconds] - $start_time) / 60.0}]
+for {set round 0} {$round < 8} {incr round} {
+  balance_round "round $round" 1
+}
 
-# legal placement
-detailed_placement -max_displacement {100 100}
+# the resized cells are legalized again with short moves, and the balance is read once more
+detailed_placement -max_displacement {20 20}
 set violations [check_placement -verbose]
 if {$violations > 0} {
   utl::error FLW 75 "$violations placement violations after the tree"
 }
+estimate_parasitics -placement
+balance_round "legal" 0
+set tree_minutes [expr {([clock seconds] - $start_time) / 60.0}]
 
 # constraints again
 # the port budgets count from the mean clock arrival, which the sdc takes from the built tree; scan_en stays free so
@@ -495,6 +514,7 @@ if {$violations > 0} {
 global_connect
 estimate_parasitics -placement
 lappend figures "after repair: [slack_figures]"
+balance_round "repaired" 0
 
 write_db $output_db
 

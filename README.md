@@ -62,9 +62,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, all read in place, and Debian's
     make scan_flush   # scan flush of the placed netlist
     make cts          # clock tree and the repair after it
     make check_clocks # insertion delay and skew at SS, TT and FF
-    make route        # global and detailed route
+    make grt          # global route
+    make route        # detailed route from the global route's database and guides
     make final        # fill, final database, netlist and GDS
-    make signoff      # every stage, the sign-off command and the own checks below
+    make views        # hand-off views: LEF, SPEF, Liberty at TT, SS and FF, netlist, GDS, constraints
+    make signoff      # every stage, the sign-off command, the own checks below and the views
     make utilization slvt_share replay_latency   # own target checks
 
 `build/` holds every result; a stage reruns when the content of its inputs
