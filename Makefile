@@ -310,7 +310,8 @@ replay_latency: FORCE
 # every check runs even when an earlier one fails and leaves one line in the summary; the target fails at the end
 # unless the command gives SIGNOFF PASS and every own check passes
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_RUN := signoff run signoff/$(TOP).toml -j 4
+# the whole run writes its figures to runs/signoff.csv, which is committed with the run record
+SIGNOFF_RUN := signoff run signoff/$(TOP).toml -j 4 --record
 OWN_CHECKS := scan_flush four_state check_clocks utilization slvt_share replay_latency views
 
 signoff: final
