@@ -307,8 +307,9 @@ replay_latency: FORCE
 	  $(call verdict,replay_latency,$(LATENCY_DIR)/latency.log)
 
 # whole sign-off, every stage from a clean checkout to the final GDS
-# every check runs even when an earlier one fails and leaves one line in the summary; the target fails at the end
-# unless the command gives SIGNOFF PASS and every own check passes
+# the own checks run one after another beside the sign-off command; every check runs even when an earlier one fails
+# and leaves one line in the summary, and the target fails at the end unless the command gives SIGNOFF PASS and
+# every own check passes
 SIGNOFF_DIR := $(BUILD)/signoff
 # the whole run writes its figures to runs/signoff.csv, which is committed with the run record
 SIGNOFF_RUN := signoff run signoff/$(TOP).toml -j 4 --record
@@ -316,14 +317,9 @@ OWN_CHECKS := scan_flush four_state check_clocks utilization slvt_share replay_l
 
 signoff: final
 	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(SIGNOFF_DIR)/summary.txt
+	@rm -f $(SIGNOFF_DIR)/summary.txt $(SIGNOFF_DIR)/own.txt
 	@failed=0; \
-	$(SIGNOFF_RUN) > $(SIGNOFF_DIR)/run.log 2>&1; status=$$?; \
-	result=$$(tail -1 $(SIGNOFF_DIR)/run.log); \
-	case "$$status $$result" in \
-	  "0 SIGNOFF PASS"*) echo "signoff PASS: $$result" ;; \
-	  *) echo "signoff FAIL: $${result:-no verdict}, exit status $$status"; failed=1 ;; \
-	esac >> $(SIGNOFF_DIR)/summary.txt; \
+	$(SIGNOFF_RUN) > $(SIGNOFF_DIR)/run.log 2>&1 & signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_FLUSH_DB=$(FINAL_DB) CLOCK_CHECK_DB=$(FINAL_DB) UTILIZATION_FINAL_DB=$(FINAL_DB) SLVT_DB=$(FINAL_DB) \
 	    > $(SIGNOFF_DIR)/$$check.log 2>&1; status=$$?; \
@@ -333,8 +329,15 @@ signoff: final
 	  else \
 	    case "$$line" in "$$check FAIL"*) echo "$$line" ;; *) echo "$$check FAIL: exit status $$status" ;; esac; \
 	    failed=1; \
-	  fi >> $(SIGNOFF_DIR)/summary.txt; \
+	  fi >> $(SIGNOFF_DIR)/own.txt; \
 	done; \
+	wait $$signoff_pid; status=$$?; \
+	result=$$(tail -1 $(SIGNOFF_DIR)/run.log); \
+	case "$$status $$result" in \
+	  "0 SIGNOFF PASS"*) echo "signoff PASS: $$result" ;; \
+	  *) echo "signoff FAIL: $${result:-no verdict}, exit status $$status"; failed=1 ;; \
+	esac > $(SIGNOFF_DIR)/summary.txt; \
+	cat $(SIGNOFF_DIR)/own.txt >> $(SIGNOFF_DIR)/summary.txt; \
 	cat $(SIGNOFF_DIR)/summary.txt; \
 	exit $$failed
 
