@@ -21,10 +21,13 @@ r09  9bb32af  global route   -475.1    -868.8    -111.5   81,147    --   17,598 
 r10  9bb32af  placement      -395.2    -278.1    not run  168,641   --   17,768 um2  gather chain steps, not taken
 r11  e2f40cc  detail round   -520.1    -570.8    -17.4    101,631   --   17,458 um2  first pass of every stage
 r12  57b5653  placement      -230.1    -290.3    not run  218,177   --   17,851 um2  unit reworks together, taken out
+r14  440e19b  clock tree     -337.8    -334.7    +9.2     --        --   17,458 um2  tree balance reading, not taken
 ===  =======  =============  ========  ========  =======  ========  ===  ==========  ==============================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
-violations; its timing figures are those of global routing.
+violations; its timing figures are those of global routing. r14 gives its
+figures after the tree and hold repair at SS and FF (hold is the worse of the
+two), with the balance patch of its record applied to 440e19b.
 
 r04, r07 and every run from r09 on are placed with setup repair, the others
 without. From r07 on, repair may swap cells to SLVT. r09 gives its figures at
