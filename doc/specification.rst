@@ -398,8 +398,14 @@ about 20 registers within 25 um, a buffer beside each macro's clock pins, or a
 copy of a clock gate, since every gate is copied once for each cluster of its
 registers and placed among them. The `axil_clk` gate is kept whole, with leaf
 buffers behind it, and is driven from a region buffer to make up for its own
-delay. The leaves, mids and regions are then resized, a level at a time,
-toward the mean insertion delay of all registers.
+delay. The tree cells are legalized, and the leaves, mids and regions are
+then resized, a level at a time, toward the mean insertion delay of all
+registers. The balance of each level is read again after the last
+legalization and after repair. A swap leaves the swapped cell's nets without
+their parasitic estimate, so the loop reads resized nets as ideal wires; an
+estimate before each level corrects the reading but was not taken (r14),
+and the remaining spread comes from leaf and mid drivers that are already at
+the largest size.
 
 Insertion delay and skew are measured by `make check_clocks` at SS, TT and FF
 with the derates of the constraints, from the clock pin to every register and

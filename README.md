@@ -19,14 +19,14 @@ notes are in `doc/`; the run records are in `runs/`.
 
 Figures are from the run and commit named; the runs are recorded in `runs/`.
 Placement figures are with ideal clocks and parasitics estimated from
-placement. r11 is the first pass of every stage to the layout, with the
-project's own clock tree and a bounded route over a congested placement; its
-detailed route did not end, so there is no GDS yet.
+placement. r13 is the first whole run of `make signoff`, on a layout whose
+global route still overflows and whose detailed route was cut after two
+rounds.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -170.5 ps at placement with repair; -414.1 ps after the tree and hold repair | r11, e2f40cc | open |
-| Hold at FF and SS | 10 ps uncertainty | after the tree and hold repair: +13.0 ps at SS, -114.8 ps at FF (TNS -3.0 ns); the repair stopped at its buffer limit after 14,541 buffers | r11, e2f40cc | open |
+| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -170.5 ps at placement with repair; -284.2 ps after the tree and hold repair; -459.1 ps at global route | r13, 8fb1bb4 | open |
+| Hold at FF and SS | 10 ps uncertainty | after the tree and hold repair: +10.7 ps at SS, +6.5 ps at FF with 12,135 hold buffers; -25.8 ps at SS at global route | r13, 8fb1bb4 | open |
 | Shift mode at 100 MHz | 10 ns | not timed after the tree; in `func`, `scan_out` misses its 200 ps budget by up to 150 ps at placement, since the chains end in the bank channels | r11, e2f40cc | open |
 | Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, 71edc38 | met |
 | Replay rate | 2 beats a cycle | 2.000 over 400 cycles | bench `workload`, 71edc38 | met |
@@ -35,7 +35,7 @@ detailed route did not end, so there is no GDS yet.
 | Utilization | 53% | 53.00% by `make utilization` on the scan database | r11, e2f40cc | met |
 | SLVT share | at most 25% | 3.50% after the tree and hold repair | r11, e2f40cc | met |
 | Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | 367.2 ps and 149.8 ps for `clk` at SS, 402.2 ps and 112.9 ps for `axil_clk` (`make check_clocks`, derates in) | r11, e2f40cc | open |
-| Routing on M1 to M7 | no overflow, no violation | global route: 101,631 overflow after two rounds (M2, M4 and M6); detailed route: 341,615 violations after its first round, the later rounds not finished | r11, e2f40cc | open |
+| Routing on M1 to M7 | no overflow, no violation | global route: 81,521 overflow after two rounds (M2 10,612, M4 28,936, M6 41,365), all west of x = 200 um; detailed route: 247,347 violations after its first round | r13, 8fb1bb4 and 440e19b | open |
 | Static IR drop | 3% per rail | not yet read | -- | open |
 | Coverage | 90% of lines and branches | 100% and 100% | `make test`, 71edc38 | met |
 | Mutants | the sign-off command's bar | 28 of 30, 19 of 20 in control logic; survivors listed below | `make test`, 71edc38 | met |
