@@ -58,7 +58,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set inversions 0
   set edge 1
   while {1} {
-    set hits [scan_loads $net 8 0]
+    # hold repair puts a dozen buffers in series on some scan paths into the axil_clk registers
+    set hits [scan_loads $net 64 0]
     if {[llength $hits] != 1} {
       utl::error FLW 62 "chain $chain: the net [$net getName] leads to [llength $hits] scan loads, not one"
     }
