@@ -6,26 +6,29 @@ are at SS in `func` with ideal clocks and placement-estimated parasitics
 until a clock tree exists; TNS is in ns. Cell area is the standard-cell area
 of the netlist the run placed, macros excluded.
 
-===  =======  =============  ========  ========  =======  ========  ===  ==========  ==============================
-Run  Commit   Stage reached  WNS (ps)  TNS (ns)  Hold ps  Overflow  DRC  Cell area   Record
-===  =======  =============  ========  ========  =======  ========  ===  ==========  ==============================
-r01  40d1ac7  placement      -1192.3   -5070     +19.5    not run   --   15,900 um2  first synthesis and placement
-r02  4263906  placement      -722.4    -1380.7   not run  103,311   --   16,838 um2  STREAMS, second timing pass
-r03  112c227  placement      -697.3    -1377.6   not run  64,569    --   17,211 um2  three core timing passes
-r04  4263906  placement      -447.0    -1040.1   not run  35,058    --   16,838 um2  routability and repair
-r05  98e8ebb  placement      -463.6    -1173.2   not run  58,990    --   17,119 um2  gather chain, station mapping
-r06  e0d75cf  placement      -714.5    -1112.8   not run  95,771    --   17,058 um2  fourth core pass, landed state
-r07  e0d75cf  placement      -245.1    -288.7    not run  93,159    --   17,058 um2  SLVT in repair, spine demand
-r08  e0d75cf  clock tree     -424.5    -489.9    -821.3   --        --   17,058 um2  trial tree, bounded route
-r09  9bb32af  global route   -475.1    -868.8    -111.5   81,147    --   17,598 um2  own clock tree
-r10  9bb32af  placement      -395.2    -278.1    not run  168,641   --   17,768 um2  gather chain steps, not taken
-r11  e2f40cc  detail round   -520.1    -570.8    -17.4    101,631   --   17,458 um2  first pass of every stage
-r12  57b5653  placement      -230.1    -290.3    not run  218,177   --   17,851 um2  unit reworks together, taken out
-r14  440e19b  clock tree     -337.8    -334.7    +9.2     --        --   17,458 um2  tree balance reading, not taken
-===  =======  =============  ========  ========  =======  ========  ===  ==========  ==============================
+===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
+Run  Commit   Stage reached  WNS (ps)  TNS (ns)  Hold ps  Overflow  DRC      Cell area   Record
+===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
+r01  40d1ac7  placement      -1192.3   -5070     +19.5    not run   --       15,900 um2  first synthesis and placement
+r02  4263906  placement      -722.4    -1380.7   not run  103,311   --       16,838 um2  STREAMS, second timing pass
+r03  112c227  placement      -697.3    -1377.6   not run  64,569    --       17,211 um2  three core timing passes
+r04  4263906  placement      -447.0    -1040.1   not run  35,058    --       16,838 um2  routability and repair
+r05  98e8ebb  placement      -463.6    -1173.2   not run  58,990    --       17,119 um2  gather chain, station mapping
+r06  e0d75cf  placement      -714.5    -1112.8   not run  95,771    --       17,058 um2  fourth core pass, landed state
+r07  e0d75cf  placement      -245.1    -288.7    not run  93,159    --       17,058 um2  SLVT in repair, spine demand
+r08  e0d75cf  clock tree     -424.5    -489.9    -821.3   --        --       17,058 um2  trial tree, bounded route
+r09  9bb32af  global route   -475.1    -868.8    -111.5   81,147    --       17,598 um2  own clock tree
+r10  9bb32af  placement      -395.2    -278.1    not run  168,641   --       17,768 um2  gather chain steps, not taken
+r11  e2f40cc  detail round   -520.1    -570.8    -17.4    101,631   --       17,458 um2  first pass of every stage
+r12  57b5653  placement      -230.1    -290.3    not run  218,177   --       17,851 um2  unit reworks together, taken out
+r13  440e19b  GDS            -640.2    -884.8    -38.7    81,521    147,503  17,458 um2  first whole sign-off run
+r14  440e19b  clock tree     -337.8    -334.7    +9.2     --        --       17,458 um2  tree balance reading, not taken
+===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
-violations; its timing figures are those of global routing. r14 gives its
+violations; its timing figures are those of global routing. r13 gives the
+sign-off command's setup and hold on extracted parasitics and the router's
+violation count after its two rounds. r14 gives its
 figures after the tree and hold repair at SS and FF (hold is the worse of the
 two), with the balance patch of its record applied to 440e19b.
 

@@ -30,16 +30,19 @@ rounds.
 | Shift mode at 100 MHz | 10 ns | not timed after the tree; in `func`, `scan_out` misses its 200 ps budget by up to 150 ps at placement, since the chains end in the bank channels | r11, e2f40cc | open |
 | Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, 71edc38 | met |
 | Replay rate | 2 beats a cycle | 2.000 over 400 cycles | bench `workload`, 71edc38 | met |
-| Replay latency | 7 cycles from grant, every bank | 7 cycles for banks 0 to 7 on both ports (`make replay_latency`, RTL), and asserted in every bench run | 57e4eb3 | met in simulation |
+| Replay latency | 7 cycles from grant, every bank | 7 cycles for banks 0 to 7 on both ports (`make replay_latency`, RTL), and asserted in every bench run | r13, 70b939d | met in simulation |
 | Planned size | 100,000 cells | 111,498 cells at STREAMS = 32 | r11, e2f40cc | met (limit 1.5 times) |
-| Utilization | 53% | 53.00% by `make utilization` on the scan database | r11, e2f40cc | met |
-| SLVT share | at most 25% | 3.50% after the tree and hold repair | r11, e2f40cc | met |
-| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | 367.2 ps and 149.8 ps for `clk` at SS, 402.2 ps and 112.9 ps for `axil_clk` (`make check_clocks`, derates in) | r11, e2f40cc | open |
+| Utilization | 53% | 53.00% by `make utilization` on the scan database | r13, 8fb1bb4 | met |
+| SLVT share | at most 25% | 3.55% of the final layout's standard cells | r13, 440e19b | met |
+| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | on the final layout: 368.1 ps and 151.7 ps for `clk` at SS, 401.8 ps and 112.5 ps for `axil_clk` (`make check_clocks`, derates in) | r13, 440e19b | open |
 | Routing on M1 to M7 | no overflow, no violation | global route: 81,521 overflow after two rounds (M2 10,612, M4 28,936, M6 41,365), all west of x = 200 um; detailed route: 247,347 violations after its first round | r13, 8fb1bb4 and 440e19b | open |
-| Static IR drop | 3% per rail | not yet read | -- | open |
+| Static IR drop | 3% per rail | not yet read: the ir check of the r13 run had not ended at this commit | r13, 440e19b | open |
+| Layout | routed GDS, M1 to M7 | GDS of 558,760 instances streamed with the platform's layer map, macros as empty black boxes; hand-off LEF, SPEF, Liberty at TT, SS and FF, netlist and constraints by `make views` | r13, 440e19b | built, not clean |
+| Reset | no control output unknown after reset | `make four_state` passes on the RTL | r13, 70b939d | met |
+| Sign-off | SIGNOFF PASS | the r13 run had not ended at this commit. Passed so far: design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, grid, power, parasitics, corners. Open: lvs (2,099 shorts), drc, slack (setup -640.2 ps at SS in `func` on extracted parasitics, hold -38.7 ps at SS and -63.9 ps at TT), electrical (2,960 pins over the slew limit at SS) | r13, 70b939d | open |
 | Coverage | 90% of lines and branches | 100% and 100% | `make test`, 71edc38 | met |
 | Mutants | the sign-off command's bar | 28 of 30, 19 of 20 in control logic; survivors listed below | `make test`, 71edc38 | met |
-| Scan chains | 16, flushed at 100 MHz | all 16 chains flush at 100 MHz on the placement | r06, e0d75cf | met on the placement |
+| Scan chains | 16, flushed at 100 MHz | all 16 chains of 1,557 to 1,560 flops flush at 100 MHz on the final layout (`make scan_flush`, tracer of edc39cf) | r13, 440e19b | met |
 | Outline | about 3:2, fixed at freeze | 323.082 x 220.320 um proposed from 17,458 um2 of scan-inserted cells | r11, e2f40cc | proposed |
 
 ## Tools
@@ -70,14 +73,15 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, all read in place, and Debian's
     make utilization slvt_share replay_latency   # own target checks
 
 `build/` holds every result; a stage reruns when the content of its inputs
-changes. The first pass to the layout (r11) was run as
+changes. The first whole run (r13) was
 
     make signoff REPAIR_SETUP=1 CTS_REPAIR_SETUP=0 REPAIR_HOLD=1 \
-      ALLOW_CONGESTION=1 GRT_ITERATIONS=2 DRT_END_ITERATION=3
+      ALLOW_CONGESTION=1 GRT_ITERATIONS=2 DRT_END_ITERATION=1 DRT_THREADS=8
 
-which repairs setup at placement only, repairs hold after the tree, and lets
-a congested route run to the end with two rounds of global congestion removal
-and a bounded detailed route.
+which repairs setup at placement only, repairs hold after the tree at SS and
+FF, and takes a congested route to the layout with two rounds of global
+congestion removal and two detailed-route rounds. It takes about six hours
+on this machine, three of them in the detailed route.
 
 ## Closed and open
 
@@ -85,16 +89,22 @@ Closed: the specification, interface and design review (DR1 to DR15), the
 Murphi models, the RTL of every unit at full size with STREAMS set from the
 cell count, the testbench with its reference model (twelve runs passing,
 100% line and branch coverage and mutants in CI), the constraints of both
-modes, the flow through placement on the designed floorplan with its
-constraint and floorplan checks, the four-state reset simulation, the scan
-flush on the placement, the replay latency measurement and the utilization
-target.
+modes, the flow from synthesis to a routed GDS and the hand-off views, the
+first whole run of `make signoff`, the four-state reset simulation, the scan
+flush on the final layout, the replay latency measurement, the utilization
+and SLVT targets, and hold after the tree at SS and FF.
 
 Open: setup timing (the block misses by about 170 ps at placement and by
-about 410 ps after the tree and hold repair), hold at FF, the clock tree's
-insertion and skew, routing congestion across the spine on the horizontal
-layers, and every check that needs a clean route. The block is not signed
-off; each open check is listed in `signoff/pending`.
+about 280 ps after the tree and hold repair), the clock tree's insertion at
+SS and its skew, the global route's overflow west of the third bank column,
+the detailed route's violations and shorts that follow from it, the
+proof of the final netlist against the RTL, and every sign-off check listed
+in `signoff/pending`. The block is not signed off.
+
+`make signoff` in r13 reported the scan flush as failed, because its chain
+tracer stopped at eight buffers while hold repair had put twelve in series
+on one scan path. The tracer of edc39cf follows 64, and `make scan_flush` on
+the same final layout then passed on all 16 chains.
 
 Three mutants survive and are argued equivalent at the ports: a payload
 macro clocked on the other edge (every access moves by half a cycle, which
@@ -104,7 +114,7 @@ bit loaded at a reset edge (the 8-cycle minimum reset clears it).
 
 The fault reporter, park unit and order tracker reworks of 353c4f2 and
 57b5653 made the placement worse when placed together (r12) and were taken
-out again; the RTL is the one that r11 took through every stage.
+out again; the RTL is the one that r11 and r13 took through every stage.
 
 Icarus 13.0 misreads `$countones`, `$onehot` and `$onehot0` when the operand
 is not a plain name, so the Icarus copies of the RTL for `make four_state`
