@@ -600,7 +600,7 @@ signal layer over the macro rows) over the core and the macros, whose M4
 supply pins M5 takes up, on M7 (0.544 um, 21.76 um) and on M8 and M9 (1.6 um,
 19.2 um), which are the block's supply pins. Fed at those pins, with the
 workload's activity and the specification's SRAM powers, VDD drops 5.32%
-(37.2 mV) in r13, over the 3% limit. The worst points are the eight link
+(37.2 mV) and VSS 3.36% (23.5 mV) in r13, over the 3% limit. The worst points are the eight link
 register files, which draw 2.5 mW each through the M5 straps that cross
 their M4 supply pins. In the spine the drop stays under 14 mV. The macro
 grid needs more M5 straps over the register files, or straps of their own.

@@ -36,10 +36,10 @@ rounds.
 | SLVT share | at most 25% | 3.55% of the final layout's standard cells | r13, 440e19b | met |
 | Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | on the final layout: 368.1 ps and 151.7 ps for `clk` at SS, 401.8 ps and 112.5 ps for `axil_clk` (`make check_clocks`, derates in) | r13, 440e19b | open |
 | Routing on M1 to M7 | no overflow, no violation | global route: 81,521 overflow after two rounds (M2 10,612, M4 28,936, M6 41,365), all west of x = 200 um; detailed route: 247,347 violations after its first round | r13, 8fb1bb4 and 440e19b | open |
-| Static IR drop | 3% per rail | VDD 5.32% (37.2 mV), worst at the eight link register files; VSS not yet read when this was written | r13, 440e19b | open |
+| Static IR drop | 3% per rail | VDD 5.32% (37.2 mV), VSS 3.36% (23.5 mV), worst at the link register files | r13, 440e19b | open |
 | Layout | routed GDS, M1 to M7 | GDS of 558,760 instances streamed with the platform's layer map, macros as empty black boxes; hand-off LEF, SPEF, Liberty at TT, SS and FF, netlist and constraints by `make views` | r13, 440e19b | built, not clean |
 | Reset | no control output unknown after reset | `make four_state` passes on the RTL | r13, 70b939d | met |
-| Sign-off | SIGNOFF PASS | the r13 run had not ended at this commit. Passed so far: design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, grid, power, parasitics, corners. Open: lvs (2,099 shorts), drc, slack (setup -640.2 ps at SS in `func` on extracted parasitics, hold -38.7 ps at SS and -63.9 ps at TT), electrical (2,960 pins over the slew limit at SS) | r13, 70b939d | open |
+| Sign-off | SIGNOFF PASS | not signed off. Passed: design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, grid, power, macros, parasitics, corners, sdc, constrained, exceptions. Open: rtl, lvs (2,099 shorts), drc, slack (setup -640.2 ps at SS in `func` on extracted parasitics, hold -63.9 ps at TT), electrical, clocks (port skew 75.6 ps, clock slew 104.5 ps at TT). Failed: ir (VDD 5.32%, VSS 3.36%). See the r13 record for routing and record | r13, 70b939d | open |
 | Coverage | 90% of lines and branches | 100% and 100% | `make test`, 71edc38 | met |
 | Mutants | the sign-off command's bar | 28 of 30, 19 of 20 in control logic; survivors listed below | `make test`, 71edc38 | met |
 | Scan chains | 16, flushed at 100 MHz | all 16 chains of 1,557 to 1,560 flops flush at 100 MHz on the final layout (`make scan_flush`, tracer of edc39cf) | r13, 440e19b | met |
