@@ -76,24 +76,24 @@ The whole run
 The sign-off command started at 05:41 on the final database and GDS and ran
 on four cores beside the own checks:
 
-==========================================  ==============  ==================================================================================================
-Check                                       Verdict         Figures
-==========================================  ==============  ==================================================================================================
+==========================================  ========================  ==================================================================================================
+Check                                       Verdict                   Figures
+==========================================  ========================  ==================================================================================================
 design, bench, coverage, mutants            pass
-gatesim, size, equiv, structure, crossings  pass            on the final netlist
+gatesim, size, equiv, structure, crossings  pass                      on the final netlist
 placement, grid, power, macros              pass
 parasitics, corners                         pass
-sdc, constrained, exceptions                pass            in both modes
-antenna                                     not applicable  the kit has no antenna rules
-rtl                                         open            11,449 registers without a partner in the RTL, 4 differing, 4 undecided
-lvs                                         open            2,099 shorts between nets
-drc                                         open            20 of 23 judged rules fail on 152 sampled windows
-slack                                       open            setup -640.2 ps at SS in func (7,430 endpoints, -884.8 ns), hold -38.7 ps at SS and -63.9 ps at TT
-electrical                                  open            2,960 pins over the slew limit at SS, 3 over capacitance
-clocks                                      open            port registers 75.6 ps from the mean at SS (limit 45.5), clock pin slew 104.5 ps at TT (limit 60)
-ir                                          fail            VDD 5.32%, VSS 3.36%, worst at the link register files
+sdc, constrained, exceptions                pass                      in both modes
+antenna                                     not applicable            the kit has no antenna rules
+rtl                                         open                      11,449 registers without a partner in the RTL, 4 differing, 4 undecided
+lvs                                         open                      2,099 shorts between nets
+drc                                         open                      20 of 23 judged rules fail on 152 sampled windows
+slack                                       open                      setup -640.2 ps at SS in func (7,430 endpoints, -884.8 ns), hold -38.7 ps at SS and -63.9 ps at TT
+electrical                                  open                      2,960 pins over the slew limit at SS, 3 over capacitance
+clocks                                      open                      port registers 75.6 ps from the mean at SS (limit 45.5), clock pin slew 104.5 ps at TT (limit 60)
+ir                                          fail                      VDD 5.32%, VSS 3.36%, worst at the link register files
 routing, goals, faults, record              not ended at this commit
-==========================================  ==============  ==================================================================================================
+==========================================  ========================  ==================================================================================================
 
 The ir row had no pending entry, since a drop under 1% was expected from a
 grid fed at every M9 strap, so the run's verdict is FAIL rather than OPEN.
