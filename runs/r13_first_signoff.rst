@@ -3,12 +3,12 @@ r13: the first whole sign-off run
 
 run21 is the layout of r11 taken again from a clean checkout, with two flow
 changes: the tree is legalized before it is balanced (8fb1bb4), and the
-detailed route is a stage of its own, cut after its first round on eight
-threads (36db5ab). The stages up to the global route ran at 8fb1bb4, the
-detailed route and the rest at 440e19b, which renames the nets that the tree
-builder named after their buffers. `make signoff` then ran end to end from
-the branch of d184669 and the sign-off configuration of 70b939d, reusing the
-stages that were up to date::
+detailed route is a stage of its own on eight threads (36db5ab), cut after
+two rounds, since the router runs rounds 0 to DRT_END_ITERATION. The stages
+up to the global route ran at 8fb1bb4 and the detailed route at 440e19b.
+`make signoff` then ran end to end at 70b939d, which also renames the nets
+that the tree builder named after their buffers and holds the sign-off
+configuration, reusing the stages that were up to date::
 
   make signoff REPAIR_SETUP=1 CTS_REPAIR_SETUP=0 REPAIR_HOLD=1 \
     ALLOW_CONGESTION=1 GRT_ITERATIONS=2 DRT_END_ITERATION=1 DRT_THREADS=8
@@ -73,30 +73,40 @@ rule, since the kit's technology file has none.
 The whole run
 -------------
 
-The sign-off command started at 05:41 on the final database and GDS and ran
-on four cores beside the own checks:
+The sign-off command started at 05:41 on the final database and GDS, ran on
+four cores beside the own checks for 2 hours 12 minutes (the rtl proof and
+the shift-mode constraint audit took the longest), and ended with
+SIGNOFF FAIL, 19 checks passed:
 
-==========================================  ========================  ==================================================================================================
-Check                                       Verdict                   Figures
-==========================================  ========================  ==================================================================================================
+==========================================  ==============  ==============================================================================================================
+Check                                       Verdict         Figures
+==========================================  ==============  ==============================================================================================================
 design, bench, coverage, mutants            pass
-gatesim, size, equiv, structure, crossings  pass                      on the final netlist
+gatesim, size, equiv, structure, crossings  pass            on the final netlist
 placement, grid, power, macros              pass
 parasitics, corners                         pass
-sdc, constrained, exceptions                pass                      in both modes
-antenna                                     not applicable            the kit has no antenna rules
-rtl                                         open                      11,449 registers without a partner in the RTL, 4 differing, 4 undecided
-lvs                                         open                      2,099 shorts between nets
-drc                                         open                      20 of 23 judged rules fail on 152 sampled windows
-slack                                       open                      setup -640.2 ps at SS in func (7,430 endpoints, -884.8 ns), hold -38.7 ps at SS and -63.9 ps at TT
-electrical                                  open                      2,960 pins over the slew limit at SS, 3 over capacitance
-clocks                                      open                      port registers 75.6 ps from the mean at SS (limit 45.5), clock pin slew 104.5 ps at TT (limit 60)
-ir                                          fail                      VDD 5.32%, VSS 3.36%, worst at the link register files
-routing, goals, faults, record              not ended at this commit
-==========================================  ========================  ==================================================================================================
+sdc, constrained, exceptions                pass            in both modes
+antenna                                     not applicable  the kit has no antenna rules
+rtl                                         open            11,449 registers without a partner in the RTL, 4 differing, 4 undecided
+lvs                                         open            2,099 shorts between nets
+drc                                         open            20 of 23 judged rules fail on 152 sampled windows
+slack                                       open            setup -640.2 ps at SS in func (7,430 endpoints, -884.8 ns); hold -77.5 ps at FF in func and -108.3 ps in shift
+electrical                                  open            2,960 pins over the slew limit at SS, 3 over capacitance
+clocks                                      open            port registers 75.6 ps from the mean at SS (limit 45.5), clock pin slew 104.5 ps at TT (limit 60)
+goals                                       pass            park and replay rates of the bench
+routing                                     open            113,554 violations by a fresh router check
+ir                                          fail            VDD 5.32%, VSS 3.36%, worst at the link register files
+record                                      fail            the run wrote runs/signoff.csv, so its pending row no longer held
+lock, frozen, rebuilt, levels, faults       not applicable  no shared lock beside the run folder, nothing frozen, listed or hardened
+==========================================  ==============  ==============================================================================================================
 
-The ir row had no pending entry, since a drop under 1% was expected from a
-grid fed at every M9 strap, so the run's verdict is FAIL rather than OPEN.
+The ir and record checks had no pending row when the run started: a drop
+under 1% was expected from a grid fed at every M9 strap, and the record row
+became void once the run wrote `runs/signoff.csv` (committed with this
+record). The ir row is now set and the record row removed. The shift-mode
+hold misses start at the AXI4-Lite inputs, whose minimum budget is 0 ns,
+and the flow repairs hold with the `func` constraints only, so these paths
+were never repaired.
 
 The own checks of `make signoff` ran beside it: four_state, utilization
 (53.00%), slvt_share (3.55%), replay_latency and views passed, and

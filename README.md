@@ -25,8 +25,8 @@ rounds.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -170.5 ps at placement with repair; -284.2 ps after the tree and hold repair; -459.1 ps at global route | r13, 8fb1bb4 | open |
-| Hold at FF and SS | 10 ps uncertainty | after the tree and hold repair: +10.7 ps at SS, +6.5 ps at FF with 12,135 hold buffers; -25.8 ps at SS at global route | r13, 8fb1bb4 | open |
+| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -170.5 ps at placement with repair; -284.2 ps after the tree and hold repair; -459.1 ps at global route; -640.2 ps on extracted parasitics (sign-off) | r13, 440e19b | open |
+| Hold at FF and SS | 10 ps uncertainty | after the tree and hold repair: +10.7 ps at SS, +6.5 ps at FF with 12,135 hold buffers; on extracted parasitics -38.7 ps at SS and -77.5 ps at FF in `func`, -108.3 ps in shift | r13, 440e19b | open |
 | Shift mode at 100 MHz | 10 ns | not timed after the tree; in `func`, `scan_out` misses its 200 ps budget by up to 150 ps at placement, since the chains end in the bank channels | r11, e2f40cc | open |
 | Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, 71edc38 | met |
 | Replay rate | 2 beats a cycle | 2.000 over 400 cycles | bench `workload`, 71edc38 | met |
@@ -35,11 +35,11 @@ rounds.
 | Utilization | 53% | 53.00% by `make utilization` on the scan database | r13, 8fb1bb4 | met |
 | SLVT share | at most 25% | 3.55% of the final layout's standard cells | r13, 440e19b | met |
 | Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | on the final layout: 368.1 ps and 151.7 ps for `clk` at SS, 401.8 ps and 112.5 ps for `axil_clk` (`make check_clocks`, derates in) | r13, 440e19b | open |
-| Routing on M1 to M7 | no overflow, no violation | global route: 81,521 overflow after two rounds (M2 10,612, M4 28,936, M6 41,365), all west of x = 200 um; detailed route: 247,347 violations after its first round | r13, 8fb1bb4 and 440e19b | open |
+| Routing on M1 to M7 | no overflow, no violation | global route: 81,521 overflow after two rounds (M2 10,612, M4 28,936, M6 41,365), all west of x = 200 um; detailed route: 147,503 router violations after two rounds, 113,554 by the sign-off check | r13, 8fb1bb4 and 440e19b | open |
 | Static IR drop | 3% per rail | VDD 5.32% (37.2 mV), VSS 3.36% (23.5 mV), worst at the link register files | r13, 440e19b | open |
 | Layout | routed GDS, M1 to M7 | GDS of 558,760 instances streamed with the platform's layer map, macros as empty black boxes; hand-off LEF, SPEF, Liberty at TT, SS and FF, netlist and constraints by `make views` | r13, 440e19b | built, not clean |
 | Reset | no control output unknown after reset | `make four_state` passes on the RTL | r13, 70b939d | met |
-| Sign-off | SIGNOFF PASS | not signed off. Passed: design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, grid, power, macros, parasitics, corners, sdc, constrained, exceptions. Open: rtl, lvs (2,099 shorts), drc, slack (setup -640.2 ps at SS in `func` on extracted parasitics, hold -63.9 ps at TT), electrical, clocks (port skew 75.6 ps, clock slew 104.5 ps at TT). Failed: ir (VDD 5.32%, VSS 3.36%). See the r13 record for routing and record | r13, 70b939d | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed (design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, grid, power, macros, parasitics, corners, sdc, constrained, exceptions, goals). Open: rtl, routing (113,554 violations), drc, lvs (2,099 shorts), slack (setup -640.2 ps at SS in `func`, hold -77.5 ps at FF and -108.3 ps in shift), electrical, clocks. Failed: ir (VDD 5.32%, VSS 3.36%) and record, whose pending row the run made void by writing `runs/signoff.csv` | r13, 70b939d | open |
 | Coverage | 90% of lines and branches | 100% and 100% | `make test`, 71edc38 | met |
 | Mutants | the sign-off command's bar | 28 of 30, 19 of 20 in control logic; survivors listed below | `make test`, 71edc38 | met |
 | Scan chains | 16, flushed at 100 MHz | all 16 chains of 1,557 to 1,560 flops flush at 100 MHz on the final layout (`make scan_flush`, tracer of edc39cf) | r13, 440e19b | met |
