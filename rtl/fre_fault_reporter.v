@@ -358,10 +358,19 @@ module fre_fault_reporter (
   end
 
   // record selection
-  wire [15:0] record_ready = record_pending & ~freed_now;
-  wire [15:0] record_next = lowest16(record_ready);
-  wire record_load = !fault_valid && !reset_request && record_ready != 16'd0;
-  wire [3:0] record_slot = encode16(record_next);
+  // the lowest pending entry and the next one are found from registers alone, so a resume that frees the lowest
+  // in this cycle only picks between the two; both field sets are read out ahead of that pick
+  wire [15:0] record_first = lowest16(record_pending);
+  wire [15:0] record_second = lowest16(record_pending & ~record_first);
+  wire first_freed = (record_first & freed_now) != 16'd0;
+  wire [15:0] record_next = first_freed ? record_second : record_first;
+  wire record_load = !fault_valid && !reset_request && record_next != 16'd0;
+  wire [3:0] first_slot = encode16(record_first);
+  wire [3:0] second_slot = encode16(record_second);
+  wire [3:0] record_slot = first_freed ? second_slot : first_slot;
+  wire [43:0] first_fields = {entry_write[first_slot], entry_stream[first_slot*7 +: 7], entry_page[first_slot*36 +: 36]};
+  wire [43:0] second_fields = {entry_write[second_slot], entry_stream[second_slot*7 +: 7], entry_page[second_slot*36 +: 36]};
+  wire [43:0] record_fields = first_freed ? second_fields : first_fields;
 
   always @* begin
     record_taken = record_load ? record_next : 16'd0;
@@ -380,7 +389,7 @@ module fre_fault_reporter (
   );
 
   always @(posedge record_clk) begin
-    record <= {record_count, endpoint, entry_write[record_slot], entry_stream[record_slot*7 +: 7], record_slot, entry_page[record_slot*36 +: 36]};
+    record <= {record_count, endpoint, record_fields[43:36], record_slot, record_fields[35:0]};
   end
 
   assign fault_record = {68'd0, record};
