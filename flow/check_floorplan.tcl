@@ -258,6 +258,44 @@ check pockets {
   format "the pockets beside the link macros of banks 0 to 2 and 4 to 6 are blocked"
 }
 
+check corridor {
+  set corridor_west 0
+  set corridor_east 0
+  set spine_south 0
+  set spine_north 0
+  foreach inst $macro_insts {
+    set master [[$inst getMaster] getName]
+    set bank [bank_of $inst]
+    set box [$inst getBBox]
+    if {$master eq "fakeram7_256x256" && $bank == 1} {
+      set corridor_west [$box xMin]
+    } elseif {$master eq "fakeram_256x64" && $bank == 2} {
+      set corridor_east [$box xMax]
+    } elseif {$master eq "fakeram7_256x256" && $bank == 0} {
+      set spine_north [$box yMin]
+    } elseif {$master eq "fakeram7_256x256" && $bank == 4} {
+      set spine_south [$box yMax]
+    }
+  }
+  set probe_y [expr {($spine_south + $spine_north) / 2}]
+  set found {}
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= $corridor_west && [$area xMax] >= $corridor_east &&
+        [$area yMin] <= $probe_y && [$area yMax] >= $probe_y} {
+      lappend found $blockage
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] placement blockages span the spine from bank 1 to bank 2"
+  }
+  set blockage [lindex $found 0]
+  if {![$blockage isSoft] || [$blockage getMaxDensity] <= 0.0 || [$blockage getMaxDensity] > 50.0} {
+    error "the spine corridor blockage is not soft with a density from 0 to 50% ([$blockage getMaxDensity]%)"
+  }
+  format "the spine from bank 1 to bank 2 is open to %.0f%% of its sites" [$blockage getMaxDensity]
+}
+
 check macros {
   set expected {
     fakeram7_256x256 {R180 MY}

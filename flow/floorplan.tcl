@@ -175,9 +175,11 @@ close $summary
 # south row (banks 4 to 7): payload MY with its pins east, header over link in R0 with pins west
 # north row (banks 0 to 3): the south row mirrored about the spine, so payload R180 and the stack MX with the link
 # against the north edge; every bank then shows the spine the same pin order and distance, and one latency serves all
-# the rows sit east of centre, and the west band takes 60% of the width beside them, since the west logic needs
-# about 10,200 um2 at the target against 6,200 um2 in the east
-set west_share 0.6
+# the rows sit east of centre, and the west band takes 90% of the width beside them. the west logic needs about
+# 15,000 um2 at the target, and what the band cannot hold spills into the spine, whose cuts west of bank 2 also
+# carry the park beats and the western read data; the egress takes the east end of the spine instead, where the
+# cuts have room
+set west_share 0.9
 set spare [expr {[to_microns [$core dx]] - $row_length - 2 * $halo}]
 set row_x [expr {[$core xMin] + [to_dbu [expr {$halo + $west_share * $spare}]]}]
 
@@ -256,6 +258,18 @@ for {set bank 0} {$bank < 8} {incr bank} {
   }
   $pocket setSoft
 }
+
+# spine corridor
+# the spine from bank 1 to bank 2 carries the park beats and the read data of the western banks on every
+# horizontal layer, so global placement may fill only 40% of it and the west logic stays in the west band; the
+# blockage is soft, so legalization and the later stages ignore it
+set corridor_west [[[find_macro fakeram7_256x256 1] getBBox] xMin]
+set corridor_east [[[find_macro fakeram_256x64 2] getBBox] xMax]
+set corridor_south [expr {[[[find_macro fakeram7_256x256 4] getBBox] yMax] + [to_dbu $halo]}]
+set corridor_north [expr {[[[find_macro fakeram7_256x256 0] getBBox] yMin] - [to_dbu $halo]}]
+set corridor [odb::dbBlockage_create $block $corridor_west $corridor_south $corridor_east $corridor_north]
+$corridor setSoft
+$corridor setMaxDensity 40.0
 
 # pins
 # each edge lists its segments (fractions of the core's extent along the edge, north to south on the west and east
