@@ -555,6 +555,17 @@ gathered toward the east. The west band holds the ingress, park unit, order
 tracker, arbiter and fault reporter; the east band holds the egress. The registers unit and the clocking and reset units sit in the middle of the
 spine.
 
+The rows stand near the east edge. The west band takes 90% of the width
+that the rows leave (about 49 um), because the west logic needs about
+15,000 um2 at 53% and every cell that the band cannot hold is placed in the
+spine west of bank 2, whose cuts also carry the park beats and the read data
+of the western banks. The east band is about 9 um wide, and the egress fills
+the east end of the spine, where the cuts have room. A soft placement
+blockage over the spine from bank 1's payload to bank 2's header lets global
+placement fill only 40% of its sites, so the horizontal layers there are
+left to the buses. Legalization and the later stages ignore it. The run
+records give the congestion and timing figures of each choice.
+
 The die is derived in the floorplan script from the synthesized cell area,
 with every flop counted at its scan twin's area. The core height comes first,
 from a 3:2 core whose area is the macros with whole halos plus the cells over
@@ -597,13 +608,46 @@ Power grid
 M1 and M2 carry the follow-pin rails. Straps run on M5 (0.12 um wide, 4.32 um
 pitch) and M6 (0.160 um, 5.44 um, narrow because M6 is the only horizontal
 signal layer over the macro rows) over the core and the macros, whose M4
-supply pins M5 takes up, on M7 (0.544 um, 21.76 um) and on M8 and M9 (1.6 um,
-19.2 um), which are the block's supply pins. Fed at those pins, with the
-workload's activity and the specification's SRAM powers, VDD drops 5.32%
-(37.2 mV) and VSS 3.36% (23.5 mV) in r13, over the 3% limit. The worst points are the eight link
-register files, which draw 2.5 mW each through the M5 straps that cross
-their M4 supply pins. In the spine the drop stays under 14 mV. The macro
-grid needs more M5 straps over the register files, or straps of their own.
+supply pins M5 takes up, on M7 (0.544 um, 21.76 um), on M8 (1.6 um, 9.6 um)
+and on M9 (1.6 um, 19.2 um). The M8 and M9 straps are the block's supply pins,
+and the drop check feeds the grid at the M9 ones. No signal is routed above
+M7, so the M8 pitch costs no routing tracks.
+
+The link register files have a grid of their own. In the drop check each
+draws 8.55 mW, the 6.05 mW of its Liberty view under the workload plus the
+2.5 mW that the specification adds to it. That is 12.2 mA in 8.36 x 33.6 um,
+about nine times the core's average density. The core's M5 pitch lands only one
+or two straps of each rail on the 8.26 um supply pins (a single VDD strap on
+the register files of banks 3 and 7), and from there the current crossed up
+to 8 um of the 0.16 um M6 straps to the next M7 strap. Their own grid puts
+three M5 pairs at a 2.88 um pitch on the pins and three M7 straps of 0.288 um
+right over the pairs (VDD over the outer two, VSS over the middle one), so
+that M6 carries the current only between neighbouring straps. The M7 straps
+reach the M8 straps that cross the macro, and the core's M5 and M7 straps
+stop at the register files' 2 um halos.
+
+The grid was rebuilt on the cells and routing of r13 and judged by the
+sign-off command's ir and grid checks alone, since the block has not been
+routed again on it:
+
+======================================  ===============  ====================
+Static drop                             r13              r13 with this grid
+======================================  ===============  ====================
+VDD, worst point                        5.32%, 37.2 mV   1.95%, 13.6 mV
+VSS, worst point                        3.36%, 23.5 mV   2.05%, 14.4 mV
+Link register files, VDD                23.7 to 37.2 mV  9.4 to 13.6 mV
+Link register files, VSS                19.7 to 23.5 mV  11.7 to 14.4 mV
+Worst cell (VDD, VSS)                   21.1, 15.8 mV    12.1, 13.5 mV
+Spine between the macro rows, worst     7.5 mV           5.4 mV
+======================================  ===============  ====================
+
+A track is counted as blocked where a supply wire comes within the layer's
+minimum spacing of it. Over the eight register files and their halos the new
+grid blocks 144 M5 tracks where the core grid blocked 132, and 120 M7 tracks
+as before. M6, and every signal layer over the spine, are unchanged. Because
+the register files' straps do not line up with the core's, 68 more M5 columns
+and 60 more M7 columns are blocked somewhere along each macro row, out of
+6,685 and 5,014 that cross the core.
 
 Budgets
 -------
