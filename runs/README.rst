@@ -23,6 +23,7 @@ r11  e2f40cc  detail round   -520.1    -570.8    -17.4    101,631   --       17,
 r12  57b5653  placement      -230.1    -290.3    not run  218,177   --       17,851 um2  unit reworks together, taken out
 r13  440e19b  GDS            -640.2    -884.8    -38.7    81,521    147,503  17,458 um2  first whole sign-off run
 r14  440e19b  clock tree     -337.8    -334.7    +9.2     --        --       17,458 um2  tree balance reading, not taken
+r15  5d781e5  global route   -385.1    -195.4    +5.0     5,060     --       17,458 um2  west band and spine corridor
 ===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
@@ -30,7 +31,9 @@ violations; its timing figures are those of global routing. r13 gives the
 sign-off command's setup and hold on extracted parasitics and the router's
 violation count after its two rounds. r14 gives its
 figures after the tree and hold repair at SS and FF (hold is the worse of the
-two), with the balance patch of its record applied to 440e19b.
+two), with the balance patch of its record applied to 440e19b. r15 gives
+run25, the r13 netlist placed on the floorplan of 5d781e5, at global route
+after the tree and hold repair.
 
 r04, r07 and every run from r09 on are placed with setup repair, the others
 without. From r07 on, repair may swap cells to SLVT. r09 gives its figures at
