@@ -58,19 +58,28 @@ hierarchy -check -top $top
 yosys proc
 opt_clean
 
+# registers that hold equal values are kept apart, because the proof against the RTL finds no partner for the
+# register that a merged flop no longer names. The mark comes off before the flops are mapped.
+setattr -set keep 1 {t:$*dff*}
+
 # coarse, with the units kept
-synth -top $top -nofsm -run begin:fine
+# -nordff keeps flops out of memory ports. The register map's address decode is read as a ROM, and the held write
+# address taken into its port became a flop of the decoded address, which the RTL does not have.
+synth -top $top -nofsm -nordff -run begin:fine
 tee -q -o $report_dir/coarse_stat.txt stat -top $top
 
 # flops and gates
 proc map_cells {} {
   global seq_lib cell_args dont_use_args
   memory_map
+  setattr -set keep 1 {t:$*dff*}
   opt -full
   techmap
   opt -fast
   splitnets
   yosys rename -wire -suffix _reg {t:$_*DFF*}
+  setattr -unset keep {t:$_*DFF*}
+  opt_clean
   dfflibmap -liberty $seq_lib {*}$dont_use_args
   opt
   abc -D 909 {*}$cell_args {*}$dont_use_args
