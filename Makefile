@@ -93,12 +93,14 @@ $(TIMING_SUMMARY): $(TIMING_RUNS:%=$(BUILD)/place/timing/%.summary)
 	cat $^ > $@
 	cat $@
 
-# clock tree and the repair after it
+# clock tree and the repair after it, then timing at SS and FF in both modes
+CTS_FUNC_DB := $(BUILD)/cts/$(TOP).func.odb
 CTS_DB := $(BUILD)/cts/$(TOP).odb
+CTS_TIMING_SUMMARY := $(BUILD)/cts/timing_summary.txt
 
-.PHONY: cts
+.PHONY: cts timing_cts
 
-cts: $(CTS_DB)
+cts: $(CTS_DB) $(CTS_TIMING_SUMMARY)
 
 # setup repair after the tree follows the placement's unless CTS_REPAIR_SETUP is given; on a design that misses
 # setup by hundreds of ps it takes over an hour here, so a first pass to the layout can leave it out
@@ -108,9 +110,33 @@ CTS_REPAIR_SETUP ?= $(REPAIR_SETUP)
 $(BUILD)/cts/inputs.sha1: flow/cts.tcl flow/platform.tcl $(PLACE_DB) $(FUNC_SDC) FORCE
 	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) REPAIR_SETUP=$(CTS_REPAIR_SETUP) REPAIR_HOLD=$(REPAIR_HOLD))
 
-$(CTS_DB): $(BUILD)/cts/inputs.sha1
+$(CTS_FUNC_DB): $(BUILD)/cts/inputs.sha1
 	INPUT_DB=$(PLACE_DB) OUTPUT_DB=$@ SDC=$(FUNC_SDC) REPORT_DIR=$(@D) VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" \
 	  REPAIR_SETUP=$(CTS_REPAIR_SETUP) REPAIR_HOLD=$(REPAIR_HOLD) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+
+# hold in shift is repaired in a session of its own after the func repair, because the sign-off's sdc.tcl does not
+# let a later read_sdc move an input to another clock once its budget counts from a register of the tree
+$(BUILD)/cts/shift_inputs.sha1: flow/shift_hold.tcl flow/platform.tcl $(CTS_FUNC_DB) $(SHIFT_SDC) FORCE
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) REPAIR_HOLD=$(REPAIR_HOLD))
+
+$(CTS_DB): $(BUILD)/cts/shift_inputs.sha1
+	INPUT_DB=$(CTS_FUNC_DB) OUTPUT_DB=$@ SDC=$(SHIFT_SDC) REPORT_DIR=$(@D) VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" \
+	  REPAIR_HOLD=$(REPAIR_HOLD) $(OPENROAD) -log $(@D)/shift_hold.log flow/shift_hold.tcl
+
+# timing after both repairs, one session for each mode and corner
+timing_cts: $(CTS_TIMING_SUMMARY)
+
+$(BUILD)/cts/timing/inputs.sha1: flow/report_timing.tcl flow/platform.tcl $(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS))
+
+$(BUILD)/cts/timing/%.summary: $(BUILD)/cts/timing/inputs.sha1
+	INPUT_DB=$(CTS_DB) MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) \
+	  SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc REPORT_DIR=$(@D) VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" \
+	  $(OPENROAD) -log $(@D)/$*.log flow/report_timing.tcl
+
+$(CTS_TIMING_SUMMARY): $(TIMING_RUNS:%=$(BUILD)/cts/timing/%.summary)
+	cat $^ > $@
+	cat $@
 
 # insertion delay and skew after the tree, one session for each corner
 # CLOCK_CHECK_DB names another database, such as the final one, and a tcl file named in CLOCK_CASE is applied to it

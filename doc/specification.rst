@@ -441,9 +441,11 @@ Scan
 Every register is replaced by a scan flop (`SDFHx1_ASAP7_75t_R`, or
 `SDFLx1_ASAP7_75t_R` for the falling-edge launch registers) and stitched into
 16 chains by location. Scan flops have a QN output only, so chains invert.
-Falling-edge flops are grouped at the ends of their chains. No chain ends on a
-synchronizer's first stage. In shift (`scan_en` high) every ICG is open, so
-every register sees `clk`.
+Falling-edge flops are grouped at the ends of their chains, and each chain
+ends on the falling-edge flop nearest its `scan_out` pin, because the path to
+the pin is launched half a period late and has no time for a wire across the
+die. No chain ends on a synchronizer's first stage. In shift (`scan_en` high)
+every ICG is open, so every register sees `clk`.
 
 `scan_en` has about 25,000 loads (every SE pin and every ICG test enable).
 It is distributed by a buffer tree built after global placement: the loads

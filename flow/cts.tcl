@@ -491,7 +491,8 @@ set cell_counts [list [llength [$block getInsts]]]
 
 # repair
 # hold is repaired at both loaded corners, SS and FF; a repair that runs out of buffers is reported and the stage
-# goes on, so that the misses show at routing. REPAIR_HOLD=0 skips it.
+# goes on, so that the misses show at routing. REPAIR_HOLD=0 skips it. Hold in shift is repaired after this
+# session, on the database it writes (flow/shift_hold.tcl).
 repair_design
 lappend cell_counts [llength [$block getInsts]]
 if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {

@@ -206,14 +206,6 @@ foreach inst [$block getInsts] {
     lappend falling $inst
   }
 }
-set rising_strip [expr {[$core dx] / (2 * $chain_count)}]
-set falling_strip [expr {2 * [$block getDbUnitsPerMicron]}]
-set rising_parts [cut [serpentine $rising $rising_strip] $chain_count]
-set falling_parts [cut [serpentine $falling $falling_strip] $chain_count]
-set chains {}
-foreach rising_part $rising_parts falling_part $falling_parts {
-  lappend chains [concat $rising_part $falling_part]
-}
 
 # bus bits read from a netlist of split ports carry escaped brackets
 proc find_port {name} {
@@ -225,6 +217,42 @@ proc find_port {name} {
     }
   }
   utl::error FLW 24 "no port $name"
+}
+
+# chain ends
+# each chain ends on the falling-edge flop nearest its scan_out pin, and these flops are taken out before the
+# serpentine is cut. The pin's func budget leaves a flop that launches half a period late too little time for a
+# wire from a far bank channel.
+set chain_ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set pin [[lindex [[find_port "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set best {}
+  set best_distance 0
+  foreach flop $falling {
+    if {$flop in $chain_ends} continue
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  lappend chain_ends $best
+}
+set middle_falling {}
+foreach flop $falling {
+  if {$flop ni $chain_ends} {
+    lappend middle_falling $flop
+  }
+}
+
+set rising_strip [expr {[$core dx] / (2 * $chain_count)}]
+set falling_strip [expr {2 * [$block getDbUnitsPerMicron]}]
+set rising_parts [cut [serpentine $rising $rising_strip] $chain_count]
+set falling_parts [cut [serpentine $middle_falling $falling_strip] $chain_count]
+set chains {}
+foreach rising_part $rising_parts falling_part $falling_parts end $chain_ends {
+  lappend chains [concat $rising_part $falling_part [list $end]]
 }
 
 # synchronizers
@@ -278,7 +306,7 @@ foreach port {rst_n rst_axil_n} {
 
 # stitching
 # scan_out is tied low in the netlist: the tie and its buffers are removed, and each scan_out gets a buffer
-# behind the last flop of its chain
+# behind the last flop of its chain. The buffer is a strong LVT one, because the flop launches half a period late.
 proc remove_if_dead {net} {
   global block
   if {[llength [$net getBTerms]] > 0} return
@@ -307,9 +335,10 @@ proc remove_if_dead {net} {
   }
 }
 
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
 set chain_report [open $report_dir/scan_chains.txt w]
-puts $chain_report [format "%-6s %7s %7s %7s  %-s" chain length rising falling "last flop"]
+puts $chain_report [format "%-6s %7s %7s %7s %9s  %-s" chain length rising falling "um to pin" "last flop"]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
 
@@ -349,8 +378,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       incr falling_count
     }
   }
-  puts $chain_report [format "%-6d %7d %7d %7d  %s" $chain [llength $flops] \
-    [expr {[llength $flops] - $falling_count}] $falling_count [[lindex $flops end] getName]]
+  set pin [[lindex [$scan_out getBPins] 0] getBBox]
+  set to_pin [expr {(abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])) / double($dbu)}]
+  puts $chain_report [format "%-6d %7d %7d %7d %9.1f  %s" $chain [llength $flops] \
+    [expr {[llength $flops] - $falling_count}] $falling_count $to_pin [[lindex $flops end] getName]]
 }
 foreach {port first_stage second_stage} $synchronizers {
   puts $chain_report "synchronizer on $port: $first_stage then $second_stage"

@@ -7,7 +7,25 @@ set report_dir $::env(REPORT_DIR)
 set name ${mode}_$corner
 file mkdir $report_dir
 
+# clocks
+# after the tree, no register clock pin hangs on the clock port's own net. The port budgets then count from the
+# tree's mean arrival, read with the wires estimated as in the repair after the tree, and the clocks are propagated.
+# A placed database keeps ideal clocks.
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    set ::clock_tree_built 0
+    break
+  }
+}
+if {$::clock_tree_built} {
+  estimate_parasitics -placement
+}
 read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so every gated register would be
 # unclocked in shift. scan_en is left free here instead, and both inputs of every scan flop are timed at the shift clock.
@@ -27,6 +45,10 @@ report_wns -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
+
+# scan ports, one path for each chain
+report_checks -path_delay max -to [get_ports scan_out*] -group_path_count 16 -format end -digits 1 >> $report
+report_checks -path_delay min -from [get_ports scan_in*] -group_path_count 16 -format end -digits 1 >> $report
 
 # constraint coverage
 set check_file $report_dir/$name.check_setup.txt

@@ -103,6 +103,24 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 66 "$swapped cells written as their RVT twins"
 
+# names
+# before the finish, the tree's buffers still drive nets of their own names, which a verilog module cannot hold beside
+# the instances, so such nets are renamed here as the finish renames them
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  if {![$net rename $new_name]} {
+    utl::error FLW 67 "cannot rename net $name"
+  }
+  incr renamed
+}
+utl::info FLW 68 "$renamed nets renamed apart from the instances of the same name"
+
 set physical {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
