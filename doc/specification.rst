@@ -576,21 +576,21 @@ row of the core's top edge. The width is then set so that the cells take 53%
 of the area that the macro keep-outs leave inside the core, where the outer
 halos of the macros against the north and south edges lie outside it.
 
-For the freeze, the RTL of commit 3f1fcd8 (run18, r11) gives these figures:
+For the freeze, commit f21d73d (run29, r17) gives these figures:
 
 ===================================  ====================
 Item                                 Value
 ===================================  ====================
-Cells after synthesis                111,498
-Scan-inserted cell area              17,458 um2
-Free core at 53%                     32,940 um2
+Cells after synthesis                106,440
+Scan-inserted cell area              17,651 um2
+Free core at 53%                     33,304 um2
 Macro keep-outs inside the core      37,071 um2
-Core                                 320.922 x 218.160 um
-Die (1.08 um inset)                  323.082 x 220.320 um
+Core                                 322.596 x 218.160 um
+Die (1.08 um inset)                  324.756 x 220.320 um
 ===================================  ====================
 
-The core is 808 rows of 0.27 um and 320.922 um wide, so its area of
-70,012 um2 holds the keep-outs and the free core. The die is 1.47 times as
+The core is 808 rows of 0.27 um and 322.596 um wide, so its area of
+70,377 um2 holds the keep-outs and the free core. The die is 1.47 times as
 wide as it is high. The proposal is that this outline is fixed once the RTL
 is frozen, and that later netlists are placed on it without a new
 derivation. The plan's 292 x 195 um rested on 12,200 um2 of cells and 1 um

@@ -21,29 +21,29 @@ Figures are from the run and commit named; the runs are recorded in `runs/`.
 Placement figures are with ideal clocks and parasitics estimated from
 placement. r13 is the first whole run of `make signoff`, on a layout whose
 global route still overflows and whose detailed route was cut after two
-rounds.
+rounds. r17 is the present commit taken to global route.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -170.5 ps at placement with repair; -284.2 ps after the tree and hold repair; -459.1 ps at global route; -640.2 ps on extracted parasitics (sign-off) | r13, 440e19b | open |
-| Hold at FF and SS | 10 ps uncertainty | after the tree and hold repair: +10.7 ps at SS, +6.5 ps at FF with 12,135 hold buffers; on extracted parasitics -38.7 ps at SS and -77.5 ps at FF in `func`, -108.3 ps in shift | r13, 440e19b | open |
-| Shift mode at 100 MHz | 10 ns | not timed after the tree; in `func`, `scan_out` misses its 200 ps budget by up to 150 ps at placement, since the chains end in the bank channels | r11, e2f40cc | open |
+| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | WNS -34.6 ps at placement with repair (244 endpoints, TNS -1.7 ns); -306.2 ps after the tree and hold repair, from the park unit's stall decision into the copies of ingress 3's head clock gate; -317.5 ps at global route (TNS -158.6 ns) | r17, f21d73d | met at placement, open after the tree |
+| Hold at FF and SS | 10 ps uncertainty | after the tree and hold repair: +10.5 ps at SS, +8.7 ps at FF in `func` with 10,143 hold buffers; +20.6 ps at SS at global route. Sign-off on extracted parasitics (r13): -38.7 ps at SS and -77.5 ps at FF | r17, f21d73d; r13, 440e19b | open |
+| Shift mode at 100 MHz | 10 ns | after the tree and its own hold repair: setup +151.6 ps, hold +14.0 ps at SS and +8.7 ps at FF (78 buffers); `scan_out` meets its `func` budget at placement, since every chain ends next to its pin | r17, f21d73d | met before routing |
 | Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, 71edc38 | met |
 | Replay rate | 2 beats a cycle | 2.000 over 400 cycles | bench `workload`, 71edc38 | met |
 | Replay latency | 7 cycles from grant, every bank | 7 cycles for banks 0 to 7 on both ports (`make replay_latency`, RTL), and asserted in every bench run | r13, 70b939d | met in simulation |
-| Planned size | 100,000 cells | 111,498 cells at STREAMS = 32 | r11, e2f40cc | met (limit 1.5 times) |
+| Planned size | 100,000 cells | 106,440 cells at STREAMS = 32 (25,116 flops) | r17, f21d73d | met (limit 1.5 times) |
 | Utilization | 53% | 53.00% by `make utilization` on the scan database | r13, 8fb1bb4 | met |
 | SLVT share | at most 25% | 3.55% of the final layout's standard cells | r13, 440e19b | met |
 | Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | on the final layout: 368.1 ps and 151.7 ps for `clk` at SS, 401.8 ps and 112.5 ps for `axil_clk` (`make check_clocks`, derates in) | r13, 440e19b | open |
-| Routing on M1 to M7 | no overflow, no violation | global route: 81,521 overflow after two rounds (M2 10,612, M4 28,936, M6 41,365), all west of x = 200 um; detailed route: 147,503 router violations after two rounds, 113,554 by the sign-off check | r13, 8fb1bb4 and 440e19b | open |
-| Static IR drop | 3% per rail | VDD 5.32% (37.2 mV), VSS 3.36% (23.5 mV), worst at the link register files | r13, 440e19b | open |
+| Routing on M1 to M7 | no overflow, no violation | global route: 5,007 overflow after two rounds (r17; M2 1,062, M4 1,485, M6 2,383); on the r13 netlist with the same floorplan, 5,060, and 158,799 router violations after the first detailed-route round (run25). r13: 81,521 and 147,503 after two rounds | r17, f21d73d; r15, 5d781e5 | open |
+| Static IR drop | 3% per rail | VDD 1.95% (13.6 mV), VSS 2.05% (14.4 mV) by the sign-off command's ir check on the r13 layout with the grid of d4d91c7 (its own grid for the link register files); r13 as built: 5.32% and 3.36% | r13 layout, d4d91c7 | met on the r13 layout, no routed run on the new grid |
 | Layout | routed GDS, M1 to M7 | GDS of 558,760 instances streamed with the platform's layer map, macros as empty black boxes; hand-off LEF, SPEF, Liberty at TT, SS and FF, netlist and constraints by `make views` | r13, 440e19b | built, not clean |
 | Reset | no control output unknown after reset | `make four_state` passes on the RTL | r13, 70b939d | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed (design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, grid, power, macros, parasitics, corners, sdc, constrained, exceptions, goals). Open: rtl, routing (113,554 violations), drc, lvs (2,099 shorts), slack (setup -640.2 ps at SS in `func`, hold -77.5 ps at FF and -108.3 ps in shift), electrical, clocks. Failed: ir (VDD 5.32%, VSS 3.36%) and record, whose pending row the run made void by writing `runs/signoff.csv` | r13, 70b939d | open |
 | Coverage | 90% of lines and branches | 100% and 100% | `make test`, 71edc38 | met |
 | Mutants | the sign-off command's bar | 28 of 30, 19 of 20 in control logic; survivors listed below | `make test`, 71edc38 | met |
 | Scan chains | 16, flushed at 100 MHz | all 16 chains of 1,557 to 1,560 flops flush at 100 MHz on the final layout (`make scan_flush`, tracer of edc39cf) | r13, 440e19b | met |
-| Outline | about 3:2, fixed at freeze | 323.082 x 220.320 um proposed from 17,458 um2 of scan-inserted cells | r11, e2f40cc | proposed |
+| Outline | about 3:2, fixed at freeze | 324.756 x 220.320 um proposed from 17,651 um2 of scan-inserted cells | r17, f21d73d | proposed |
 
 ## Tools
 
@@ -93,14 +93,20 @@ cell count, the testbench with its reference model (twelve runs passing,
 modes, the flow from synthesis to a routed GDS and the hand-off views, the
 first whole run of `make signoff`, the four-state reset simulation, the scan
 flush on the final layout, the replay latency measurement, the utilization
-and SLVT targets, and hold after the tree at SS and FF.
+and SLVT targets, hold after the tree at SS and FF in both modes, setup at
+placement within 45 ps of the period (r17), and a static drop under 3% with
+the present grid (measured on the r13 layout).
 
-Open: setup timing (the block misses by about 170 ps at placement and by
-about 280 ps after the tree and hold repair), the clock tree's insertion at
-SS and its skew, the global route's overflow west of the third bank column,
-the detailed route's violations and shorts that follow from it, the
-proof of the final netlist against the RTL, and every sign-off check listed
-in `signoff/pending`. The block is not signed off.
+Open: setup after the clock tree (the copies of the ingress head clock gates
+sit among registers that placement spread toward the stations, so their
+enable arrives about 300 ps late), the clock tree's insertion at SS and its
+skew, the remaining global-route overflow and the detailed route's
+violations, and every sign-off check listed in `signoff/pending`. The block is
+not signed off. Since r13 the floorplan moved the rows east and keeps a
+corridor of the spine for the buses (r15), the link register files have a
+grid of their own, the synthesis keeps every register that the RTL names
+(r16), shift hold is repaired after the tree and the scan chains end beside
+their pins. These have not yet been through a whole `make signoff`.
 
 `make signoff` in r13 reported the scan flush as failed, because its chain
 tracer stopped at eight buffers while hold repair had put twelve in series
@@ -115,7 +121,8 @@ bit loaded at a reset edge (the 8-cycle minimum reset clears it).
 
 The fault reporter, park unit and order tracker reworks of 353c4f2 and
 57b5653 made the placement worse when placed together (r12) and were taken
-out again; the RTL is the one that r11 and r13 took through every stage.
+out again. The only RTL change since r13 is the fault record select of
+b424e80, which takes the same-cycle resume off its longest path.
 
 Icarus 13.0 misreads `$countones`, `$onehot` and `$onehot0` when the operand
 is not a plain name, so the Icarus copies of the RTL for `make four_state`
