@@ -30,7 +30,13 @@ Global route overflow M2 / M4 / M6              10,612 / 28,936 /     1,062 / 1,
 Global route overflow, all layers               81,521                5,007
 Setup WNS, TNS at global route                  -459.1 ps             -317.5 ps, -158.6 ns
 Hold WNS at global route                        -25.8 ps              +20.6 ps
+clk insertion, skew at SS                       368.1, 151.7 ps       358.3, 138.9 ps
+axil_clk insertion, skew at SS                  401.8, 112.5 ps       332.1, 61.9 ps
 ==============================================  ====================  ====================
+
+The clock figures are those of `make check_clocks`, on r13's final layout
+and on r17's tree database with parasitics estimated from placement; at TT
+and FF r17's clk skew is 123.5 and 116.3 ps.
 
 Placement meets the setup goal of the trial netlist: every endpoint is
 within 35 ps at SS in `func`. The worst groups run from the park unit's
