@@ -55,6 +55,17 @@ the enable nets alone (the other nets held) took the worst from -306.2 ps to
 -230.1 ps, where the next group, the fault reporter's entry gates, is as far
 off. It stopped on ODB-0372 and is not part of the flow.
 
+A second trial (run31, on the run28 placement of 7af4460) kept the four
+ingress head gates whole, each with leaf buffers behind it, as the tree
+builder does for the AXI4-Lite gate. The gate paths left the top of the
+list, but the head registers then took their clock behind one more stage:
+the fault reporter's entry gate enables, which the head registers launch,
+became the worst at -324.4 ps, and hold repair stopped at its limit of
+14,266 buffers with -159.6 ps at SS and -191.2 ps at FF. It was not taken.
+Keeping the head and beat registers of each port beside the west edge, so
+that the long wire falls on the beat path into the stations, is the next
+thing to try.
+
 Not run: placed timing in shift and at FF (the placement database was
 overwritten by a second make with other settings before it was timed),
 setup repair after the tree (a trial on run28 had not finished its first
