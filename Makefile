@@ -180,7 +180,7 @@ $(BUILD)/lint/cells.v: $(LINT_LIBS)
 # DRT_END_ITERATION cut the global and detailed route short; all three are for looking at a congested placement.
 # the router counts its rounds from 0 and runs round DRT_END_ITERATION too, so DRT_END_ITERATION=1 gives two.
 # the detailed route is a stage of its own that starts from the global route's database and guides, and runs on
-# DRT_THREADS threads (a round on this design takes about 85 minutes and 24 GB at eight)
+# DRT_THREADS threads (a round on this design took about 85 minutes and 24 GB at four)
 ALLOW_CONGESTION ?= 0
 DRT_END_ITERATION ?=
 GRT_ITERATIONS ?=

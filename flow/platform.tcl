@@ -1,5 +1,3 @@
-set_thread_count 4
-
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set macros {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64}

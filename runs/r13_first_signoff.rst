@@ -3,7 +3,7 @@ r13: the first whole sign-off run
 
 run21 is the layout of r11 taken again from a clean checkout, with two flow
 changes: the tree is legalized before it is balanced (8fb1bb4), and the
-detailed route is a stage of its own on eight threads (36db5ab), cut after
+detailed route is a stage of its own (36db5ab), cut after
 two rounds, since the router runs rounds 0 to DRT_END_ITERATION. The stages
 up to the global route ran at 8fb1bb4 and the detailed route at 440e19b.
 `make signoff` then ran end to end at 70b939d, which also renames the nets
@@ -25,7 +25,7 @@ Global route runtime, two rounds           26.5 min                  28.3 min
 Overflow M2 / M4 / M6                      17,275 / 34,224 / 45,720  10,612 / 28,936 / 41,365
 Overflow, all layers                       101,631                   81,521
 Setup and hold WNS at global route         -520.1, -17.4 ps          -459.1, -25.8 ps
-Detailed route: preparation, first round   28, 99 min (4 threads)    22, 85 min (8 threads)
+Detailed route: preparation, first round   28, 99 min (4 threads)    22, 85 min (4 threads)
 Router violations after the first round    341,615                   247,347
 Router violations after the second round   not reached               147,503 (85 min)
 =========================================  ========================  ========================
@@ -55,8 +55,11 @@ Detailed routing
 ----------------
 
 The router's two rounds took 22 minutes of preparation and 85 minutes each
-on eight threads, with a peak of 25 GB. The second round left these
-violations, most of them where the global route had overflowed:
+on four threads, with a peak of 25 GB. The run asked for eight
+(DRT_THREADS=8), but `flow/platform.tcl` set four in every session after
+the command line; the platform file no longer sets a count. The second
+round left these violations, most of them where the global route had
+overflowed:
 
 =============  ======  ======  ======  =====  ======  ===
 Kind           M2      M3      M4      M5     M6      M7
