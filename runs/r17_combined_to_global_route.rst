@@ -1,5 +1,5 @@
-r17: the present flow to global route
-=====================================
+r17: the present flow to the detailed route
+===========================================
 
 run29 took commit f21d73d from synthesis to global route with the r13
 settings (`make grt REPAIR_SETUP=1 CTS_REPAIR_SETUP=0 REPAIR_HOLD=1
@@ -55,6 +55,27 @@ the enable nets alone (the other nets held) took the worst from -306.2 ps to
 -230.1 ps, where the next group, the fault reporter's entry gates, is as far
 off. It stopped on ODB-0372 and is not part of the flow.
 
+Detailed route
+--------------
+
+The router then ran two rounds on run29's global route, on eight threads
+once `flow/platform.tcl` stopped setting four (76ef03c, applied to the run's
+worktree): pin access took about 10 minutes and the rounds 28 and 30
+minutes, with a peak of 26 GB. r13 needed 85 minutes a round on four
+threads.
+
+=====================================  ================  ================
+Router violations                      r13 (run21)       r17 (run29)
+=====================================  ================  ================
+After the first round                  247,347           155,026
+After the second round                 147,503           72,662
+=====================================  ================  ================
+
+After the second round M2 still holds most of them (14,608 end-of-line
+keep-outs and 5,977 shorts), then M4 (10,071 and 3,936) and M3. The rounds
+were not continued, and no final database or sign-off check was made from
+this route.
+
 A second trial (run31, on the run28 placement of 7af4460) kept the four
 ingress head gates whole, each with leaf buffers behind it, as the tree
 builder does for the AXI4-Lite gate. The gate paths left the top of the
@@ -66,8 +87,9 @@ Keeping the head and beat registers of each port beside the west edge, so
 that the long wire falls on the beat path into the stations, is the next
 thing to try.
 
-Not run: placed timing in shift and at FF (the placement database was
-overwritten by a second make with other settings before it was timed),
+Not run: placed timing in shift and at FF (a second make with other
+settings started the placement again in the same build and was stopped,
+and make removed the placement database before it was timed),
 setup repair after the tree (a trial on run28 had not finished its first
-pass after 30 minutes and was stopped), the detailed route and every later
-stage.
+pass after 30 minutes and was stopped), detailed-route rounds after the
+second, and every later stage.
