@@ -138,7 +138,7 @@ $(CTS_TIMING_SUMMARY): $(TIMING_RUNS:%=$(BUILD)/cts/timing/%.summary)
 	cat $^ > $@
 	cat $@
 
-# insertion delay and skew after the tree, one session for each corner
+# insertion delay, skew and clock pin slew after the tree, one session for each corner
 # CLOCK_CHECK_DB names another database, such as the final one, and a tcl file named in CLOCK_CASE is applied to it
 # before it is timed
 CLOCK_CHECK_DB ?= $(CTS_DB)
@@ -159,7 +159,7 @@ check_clocks: FORCE
 	  if [ $$status -ne 0 ] || ! grep -q '^check_clocks PASS' $(BUILD)/clocks/$$corner.log; then failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "check_clocks FAIL: see $(BUILD)/clocks"; exit 1; fi; \
-	echo "check_clocks PASS: insertion and skew within limits at $(CLOCK_CORNERS)"
+	echo "check_clocks PASS: insertion, skew and clock pin slew within limits at $(CLOCK_CORNERS)"
 
 # lint, with the clock gate and the macros as black boxes taken from their Liberty
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM

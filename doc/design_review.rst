@@ -159,7 +159,8 @@ Findings
        insertion (r09). Insertion and skew are still over the limits (r11),
        which stays open.
      - `make check_clocks` at SS, TT and FF, seen to fail on
-       `tests/cases/clock_leaf_delayed.tcl`
+       `tests/cases/clock_leaf_delayed.tcl`, and on
+       `tests/cases/clock_leaf_weak.tcl` for the clock pin slew
 
 The budgets review could not recompute static IR drop, because the plan gave
 no strap widths or pitches. The power grid design and its drop run cover it.

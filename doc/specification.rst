@@ -390,27 +390,43 @@ The clock tree is built by the project's own script rather than the stock tree
 builder, which puts the macro clock pins on a tree of their own and left the
 `axil_clk` registers about 850 ps behind their `clk` neighbours. The root
 buffer stands at the clock pin and drives one trunk wire north to a spine
-buffer in the middle of the die, which feeds one buffer for each quadrant on
-the spine. The trunk nets are routed on M5 and M6 at double width and double
-spacing. Below the quadrants, region buffers drive groups of six mid buffers
-and mid buffers groups of eight leaves. A leaf is a buffer for a cluster of
-about 20 registers within 25 um, a buffer beside each macro's clock pins, or a
-copy of a clock gate, since every gate is copied once for each cluster of its
-registers and placed among them. The `axil_clk` gate is kept whole, with leaf
-buffers behind it, and is driven from a region buffer to make up for its own
-delay. The tree cells are legalized, and the leaves, mids and regions are
-then resized, a level at a time, toward the mean insertion delay of all
-registers. The balance of each level is read again after the last
-legalization and after repair. A swap leaves the swapped cell's nets without
-their parasitic estimate, so the loop reads resized nets as ideal wires; an
-estimate before each level corrects the reading but was not taken (r14),
-and the remaining spread comes from leaf and mid drivers that are already at
-the largest size.
+buffer in the middle of the die, which feeds two buffers for each quadrant on
+the spine, one for the nearer and one for the farther half of the quadrant's
+regions. The trunk nets are routed on M5 and M6 at double width and double
+spacing. Below the quadrants, region buffers drive up to six mid buffers
+within 50 um, and mid buffers up to eight leaves within 40 um. A leaf is a
+buffer for a cluster of about 20 registers of one clock edge within 25 um, a
+buffer beside each macro's clock pins, or a copy of a clock gate, since every
+gate is copied once for each cluster of its registers and placed among them.
 
-Insertion delay and skew are measured by `make check_clocks` at SS, TT and FF
-with the derates of the constraints, from the clock pin to every register and
-macro clock pin, and compared with 350 ps (420 ps behind the divider) and
-80 ps.
+Every buffer passes a falling edge later than a rising one, by about 20 ps at
+SS from the clock pin to a mid output (r18). The leaves of the falling-edge
+launch registers therefore hang on region buffers of their own, without a mid,
+and these regions are fed through a buffer halfway to their quadrant buffer.
+The nearer half of the other regions is fed the same way, because their short
+wires left them early even with their drivers at the smallest sizes that the
+slew guards allow. The `axil_clk` gate is kept whole, placed in the middle of
+its registers along the north edge, and drives them through mids of its own
+from a region buffer of its own.
+
+The tree cells are legalized and then sized, from the feeds down to the
+leaves, toward one target: the latency that all but the latest 2% of the
+`clk` registers reach with every driver at its largest size. A driver is
+slowed only until the latest cluster of registers below it reaches the target,
+so that no level delays a cluster that is already late, and the level below
+takes up the rest. The registers behind the `axil_clk` gate are brought to the
+latest of them. A leaf keeps its clock pins within 66 ps of slew at SS, which
+gave at most 47 ps at TT (r18), and a driver inside the tree keeps its loads
+within 90 ps. A resized cell's nets are estimated again at once, since a swap
+drops their estimate (r14). The balance is read again after the last
+legalization and after repair.
+
+Insertion delay, skew and clock pin slew are measured by `make check_clocks`
+at SS, TT and FF with the derates of the constraints, from the clock pin to
+every register and macro clock pin, and compared with 350 ps (420 ps behind
+the divider), 80 ps and, at TT, 60 ps of slew. At SS the early arrival reads
+about 11% below the nominal latency and the late one 5% above (r18), so at
+300 ps of insertion the 80 ps of skew leave about 33 ps of nominal spread.
 
 Resets
 ------

@@ -20,7 +20,10 @@ file mkdir $report_dir
 set limits {clk 350.0 axil_clk 420.0}
 set skew_limit 80.0
 
-# the constraints set no slew limit on the clock, so none is checked here; one added later must be checked too
+# sign-off holds every clock pin to 60 ps of slew at TT; the other corners are reported only
+set slew_limits {TT 60.0}
+
+# the constraints set no slew limit of their own; one added later must be checked here too
 set handle [open $::env(SDC)]
 set constraints [read $handle]
 close $handle
@@ -66,8 +69,9 @@ set sinks [lsort -unique [concat [sta::all_registers -clock_pins] \
 set latest [dict create]
 set earliest [dict create]
 set unread 0
+set slews {}
 set pin_report [open $report_dir/$corner.sinks.txt w]
-puts $pin_report [format "%-9s %8s %8s  %s" clock earliest latest pin]
+puts $pin_report [format "%-9s %8s %8s %8s  %s" clock earliest latest slew pin]
 foreach pin $sinks {
   if {[get_property [$pin instance] is_clock_gate]} continue
   set arrivals [sink_arrivals $pin]
@@ -76,13 +80,15 @@ foreach pin $sinks {
     puts "check_clocks: no clock arrival at [get_full_name $pin]"
     continue
   }
+  set slew [get_property $pin slew_max]
+  lappend slews [list $slew [get_full_name $pin]]
   foreach clock [dict keys $limits] {
     if {![dict exists $arrivals $clock,max]} continue
     set late [tcl::mathfunc::max {*}[dict get $arrivals $clock,max]]
     set early [tcl::mathfunc::min {*}[dict get $arrivals $clock,min]]
     dict lappend latest $clock [list $late [get_full_name $pin]]
     dict lappend earliest $clock [list $early [get_full_name $pin]]
-    puts $pin_report [format "%-9s %8.1f %8.1f  %s" $clock $early $late [get_full_name $pin]]
+    puts $pin_report [format "%-9s %8.1f %8.1f %8.1f  %s" $clock $early $late $slew [get_full_name $pin]]
   }
 }
 close $pin_report
@@ -108,6 +114,28 @@ foreach clock [dict keys $limits] {
   puts [format "check_clocks %s: %s %-8s %6d sinks, insertion %6.1f ps (limit %.0f) at %s, earliest %6.1f ps at %s,\
     mean %6.1f ps, skew %6.1f ps (limit %.0f)" $verdict $corner $clock [llength $times] [lindex $late 0] $limit \
     [lindex $late 1] [lindex $early 0] [lindex $early 1] $mean $skew $skew_limit]
+}
+
+if {[llength $slews] > 0} {
+  set worst [lindex [lsort -real -index 0 $slews] end]
+  if {[dict exists $slew_limits $corner]} {
+    set slew_limit [dict get $slew_limits $corner]
+    set over 0
+    foreach entry $slews {
+      if {[lindex $entry 0] > $slew_limit} {
+        incr over
+      }
+    }
+    set verdict [expr {$over > 0 ? "FAIL" : "PASS"}]
+    if {$over > 0} {
+      set failed 1
+    }
+    puts [format "check_clocks %s: %s clock pin slew %5.1f ps (limit %.0f) at %s, %d of %d pins over" $verdict \
+      $corner [lindex $worst 0] $slew_limit [lindex $worst 1] $over [llength $slews]]
+  } else {
+    puts [format "check_clocks: %s clock pin slew %5.1f ps at %s, no limit at this corner" $corner [lindex $worst 0] \
+      [lindex $worst 1]]
+  }
 }
 if {$unread > 0} {
   puts "check_clocks FAIL: $corner $unread sinks without a clock arrival"

@@ -105,6 +105,7 @@ proc load_items {net} {
 # clusters
 # items are cut at the median of the longer side into groups of about equal size, and a group that is still wider
 # than the span is halved again; a group of a few registers would be clocked early, so it joins its nearest neighbour
+# if that lies within the span (a gate copy that took in registers 90 um away drove them with 70 ps edges)
 proc split_into {items parts} {
   set count [llength $items]
   if {$parts <= 1 || $count <= 1} {
@@ -139,6 +140,7 @@ proc clusters {items size {span 0}} {
     lappend result {*}[narrow $group $span]
   }
   set small [expr {$size / 4}]
+  set alone {}
   while {[llength $result] > 1} {
     set index [lsearch -exact [lmap cluster $result {expr {[llength $cluster] < $small}}] 1]
     if {$index < 0} break
@@ -155,9 +157,13 @@ proc clusters {items size {span 0}} {
         set best_distance $distance
       }
     }
+    if {$best_distance > $span} {
+      lappend alone $cluster
+      continue
+    }
     lset result $best [concat [lindex $result $best] $cluster]
   }
-  return $result
+  return [concat $result $alone]
 }
 
 # sinks
@@ -228,21 +234,27 @@ foreach entry [lsort -integer -decreasing -index 0 $gates] {
 }
 
 # leaf buffers
-# flops get one buffer for each cluster, and each macro one buffer beside its clock pins
+# flops get one buffer for each cluster of one clock edge, and each macro one buffer beside its clock pins
 set leaf_count 0
 proc add_leaves {net} {
   global leaf_size leaf_span leaf_count
-  set flops {}
+  set edges {}
   set macros {}
   foreach item [load_items $net] {
     set inst [[lindex $item 2] getInst]
+    set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} {
       dict lappend macros $inst $item
-    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend flops $item
+    } elseif {[string match SDFL* $master]} {
+      dict lappend edges fall $item
+    } elseif {[string match SDF* $master]} {
+      dict lappend edges rise $item
     }
   }
-  set groups [concat [clusters $flops $leaf_size $leaf_span] [dict values $macros]]
+  set groups [dict values $macros]
+  foreach flops [dict values $edges] {
+    lappend groups {*}[clusters $flops $leaf_size $leaf_span]
+  }
   foreach group $groups {
     set macro [[[[lindex $group 0 2] getInst] getMaster] isBlock]
     set master [expr {$macro ? "BUFx12_ASAP7_75t_SL" : "BUFx6f_ASAP7_75t_SL"}]
@@ -252,21 +264,20 @@ proc add_leaves {net} {
     drive $leaf [add_net $name] $group
   }
 }
-foreach gate $kept_gates {
-  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
-  add_leaves [[$gate findITerm GCLK] getNet]
-}
 add_leaves $root_net
 utl::info FLW 73 "[expr {[llength $gates] + $copies}] gates from [llength $gates], $leaf_count leaf buffers"
 
 # mid and region buffers
-# leaves are driven by mid buffers in groups of eight, and mids by region buffers in groups of six within each
-# quadrant. A region buffer is pulled halfway from its loads toward its quadrant buffer, which shortens the longest
-# wires of the tree. A kept gate is driven from a region buffer, to make up for the leaves behind it.
-proc add_level {items fanout master prefix {toward {}}} {
+# leaves are driven by mid buffers in groups of eight within the mid span, and mids by region buffers in groups of
+# six within the region span in each quadrant. A region buffer is pulled halfway from its loads toward its quadrant
+# buffer, which shortens the longest wires of the tree.
+# a leaf of falling-edge registers hangs on a region buffer of its own kind, without a mid, because a falling edge
+# leaves every buffer later than a rising one, by about 20 ps at SS from the clock pin to a mid output, which is
+# close to one mid stage. A kept gate has a region buffer of its own.
+proc add_level {items fanout master prefix {toward {}} {span 0}} {
   global level_count
   set inputs {}
-  foreach group [clusters $items $fanout] {
+  foreach group [clusters $items $fanout $span] {
     lassign [centroid $group] x y
     if {$toward ne {}} {
       set x [expr {($x + [lindex $toward 0]) / 2}]
@@ -280,43 +291,118 @@ proc add_level {items fanout master prefix {toward {}}} {
   return $inputs
 }
 
+proc falling_only {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+  foreach item [load_items [$output getNet]] {
+    if {![string match SDFL* [[[[lindex $item 2] getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set level_count(clock_mid) 0
 set level_count(clock_region) 0
-set leaves {}
-set kept_items {}
-foreach item [load_items $root_net] {
-  if {[lsearch -exact $kept_gates [[lindex $item 2] getInst]] >= 0} {
-    lappend kept_items $item
-  } else {
-    lappend leaves $item
+set mid_span [expr {40 * $dbu}]
+set region_span [expr {50 * $dbu}]
+
+# a kept gate stands at the middle of its loads, which can be spread over the whole north edge, and drives them
+# through mids of its own, since the gate alone gave edges of 130 to 170 ps at the far ends
+foreach gate $kept_gates {
+  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
+  set net [[$gate findITerm GCLK] getNet]
+  add_leaves $net
+  $gate setLocation {*}[free_point {*}[centroid [load_items $net]]]
+  foreach mid [add_level [load_items $net] 8 BUFx16f_ASAP7_75t_SL clock_mid {} $mid_span] {
+    [lindex $mid 2] connect $net
   }
 }
-set mids [add_level $leaves 8 BUFx16f_ASAP7_75t_SL clock_mid]
+
+set kinds {}
+foreach item [load_items $root_net] {
+  set inst [[lindex $item 2] getInst]
+  if {[lsearch -exact $kept_gates $inst] >= 0} {
+    dict lappend kinds kept $item
+  } elseif {[falling_only $inst]} {
+    dict lappend kinds fall $item
+  } else {
+    dict lappend kinds rise $item
+  }
+}
+dict set kinds rise [add_level [dict get $kinds rise] 8 BUFx16f_ASAP7_75t_SL clock_mid {} $mid_span]
 
 set quadrants {}
-foreach item [concat $mids $kept_items] {
-  set side [expr {[lindex $item 0] < [$die xCenter] ? "west" : "east"}]
-  set half [expr {[lindex $item 1] < [$die yCenter] ? "south" : "north"}]
-  dict lappend quadrants "$side $half" $item
+dict for {kind items} $kinds {
+  foreach item $items {
+    set side [expr {[lindex $item 0] < [$die xCenter] ? "west" : "east"}]
+    set half [expr {[lindex $item 1] < [$die yCenter] ? "south" : "north"}]
+    dict lappend quadrants "$side $half" [list $kind $item]
+  }
+}
+
+# a region of falling-edge leaves stands among them and is fed through a buffer halfway to its quadrant buffer,
+# which takes the place of the mid stage that the falling edge skips and gives the balance its range. The nearer
+# half of the other regions is fed alike, because their short wires left them up to 40 ps early with every size
+# at the slew guards
+set level_count(clock_feed) 0
+proc add_feed {region x y} {
+  global level_count
+  set feed_x [expr {([lindex $region 0] + $x) / 2}]
+  set feed_y [expr {([lindex $region 1] + $y) / 2}]
+  set name clock_feed_[incr level_count(clock_feed)]
+  set feed [add_cell BUFx24_ASAP7_75t_SL $name $feed_x $feed_y]
+  drive $feed [add_net $name] [list $region]
+  return [list $feed_x $feed_y [$feed findITerm A]]
 }
 
 # trunk
 # the root buffer stands at the clock pin and drives one wire north to the spine buffer in the middle of the die,
-# which feeds a buffer for each quadrant on the spine, 8 um off its middle line
+# which feeds two buffers for each quadrant on the spine, 8 um off its middle line. Of these, one drives the nearer
+# half of the quadrant's regions and the other the farther half, since one buffer for all of them reached the far
+# corner with 110 ps edges.
 set trunk_nets [list [$root_net getName]]
 set quadrant_inputs {}
-dict for {quadrant items} $quadrants {
+dict for {quadrant entries} $quadrants {
   lassign $quadrant side half
   set x [expr {[$die xMin] + [$die dx] * ($side eq "west" ? 1 : 3) / 4}]
   set y [expr {[$die yCenter] + ($half eq "south" ? -8 : 8) * $dbu}]
-  set regions [add_level $items 6 BUFx24_ASAP7_75t_SL clock_region [list $x $y]]
-  set name clock_quadrant_${side}_$half
-  set buffer [add_cell BUFx24_ASAP7_75t_SL $name $x $y]
-  drive $buffer [add_net $name] $regions
-  lappend quadrant_inputs [list $x $y [$buffer findITerm A]]
-  lappend trunk_nets $name
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups {*}$entry
+  }
+  set regions {}
+  dict for {kind items} $groups {
+    set toward [expr {$kind eq "fall" ? {} : [list $x $y]}]
+    foreach region [add_level $items [expr {$kind eq "kept" ? 1 : 6}] BUFx24_ASAP7_75t_SL clock_region $toward \
+      $region_span] {
+      lappend regions [list [expr {abs([lindex $region 0] - $x) + abs([lindex $region 1] - $y)}] $kind $region]
+    }
+  }
+  set regions [lsort -integer -index 0 $regions]
+  set near [expr {([llength $regions] + 1) / 2}]
+  set inputs {}
+  foreach entry $regions {
+    lassign $entry distance kind region
+    if {$kind eq "fall" || ($kind eq "rise" && [llength $inputs] < $near)} {
+      set region [add_feed $region $x $y]
+    }
+    lappend inputs $region
+  }
+  foreach reach {near far} group [list [lrange $inputs 0 $near-1] [lrange $inputs $near end]] {
+    if {[llength $group] == 0} continue
+    set name clock_quadrant_${side}_${half}_$reach
+    set buffer [add_cell BUFx24_ASAP7_75t_SL $name $x $y]
+    drive $buffer [add_net $name] $group
+    lappend quadrant_inputs [list $x $y [$buffer findITerm A]]
+    lappend trunk_nets $name
+  }
 }
-utl::info FLW 74 "[llength $mids] mid buffers, $level_count(clock_region) region buffers"
+utl::info FLW 74 "$level_count(clock_mid) mid buffers, $level_count(clock_region) region buffers,\
+  $level_count(clock_feed) feed buffers"
 
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set spine [add_cell BUFx24_ASAP7_75t_SL clock_spine [$pin_box xCenter] [$die yCenter]]
@@ -340,10 +426,11 @@ foreach net $trunk_nets {
 }
 
 # balance
-# the clusters differ in size and spread, so the drivers below the quadrants are resized, a level at a time, toward
-# the mean insertion delay of all registers (each on its active edge); behind a kept gate the mean is that of its own
-# registers. Slow RVT and LVT sizes extend the range at the early end. A leaf that would step back stays, because a
-# gate's steps are larger than the tolerance.
+# the drivers below the quadrants are sized toward one target latency, a level at a time from the feeds down to
+# the leaves. An entry is slowed only until the latest cluster of registers below it reaches the target, so that no
+# level delays a cluster that is already late, and the level below takes up the rest. A second pass from the sizes
+# reached, and a third over the leaves, take up what the entries of a level moved in each other through their
+# shared nets. Slow RVT and LVT sizes extend the range at the early end.
 set buffer_sizes {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 foreach size {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
   lappend buffer_sizes ${size}_ASAP7_75t_SL
@@ -353,45 +440,89 @@ foreach size {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {
   lappend gate_sizes ${size}_ASAP7_75t_SL
 }
 
-proc sinks_below {inst} {
-  set sinks {}
-  foreach output [get_pins -of_objects $inst -filter "direction==output"] {
-    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-      set load_inst [$load instance]
-      if {[get_property $load_inst is_buffer] || [get_property $load_inst is_clock_gate]} {
-        lappend sinks {*}[sinks_below $load_inst]
-      } else {
-        set edge [expr {[string match SDFL* [get_property $load_inst ref_name]] ? "fall" : "rise"}]
-        lappend sinks [list [lindex [$load vertices] 0] $edge]
-      }
-    }
-  }
-  return $sinks
-}
-
-proc latency {sink} {
-  lassign $sink vertex edge
-  set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+# the property read brings the arrivals up to the pin's level after a resize; the path is read after it
+proc latency {pin edge} {
+  get_property $pin arrival_max_$edge
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
   set clock [sta::find_clock [lindex [regexp -inline {^\S+ \S+ \S+ (\S+)} [$path tag]] 1]]
   return [expr {[$path arrival] - [$clock time $edge]}]
 }
 
-set levels {}
-foreach inst [get_cells clock_region_*] {
-  dict lappend levels region [list $inst [sinks_below $inst]]
-}
-foreach gate $kept_gates {
-  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins [$gate getName]/GCLK]] -filter "direction==input"] {
-    dict lappend levels kept [list [$load instance] [sinks_below [$load instance]]]
+proc edge_latency {pin share} {
+  set time 0.0
+  if {$share < 1.0} {
+    set time [expr {$time + (1.0 - $share) * [latency $pin rise]}]
   }
+  if {$share > 0.0} {
+    set time [expr {$time + $share * [latency $pin fall]}]
+  }
+  return $time
 }
-foreach inst [get_cells clock_mid_*] {
-  dict lappend levels mid [list $inst [sinks_below $inst]]
-  foreach output [get_pins -of_objects $inst -filter "direction==output"] {
-    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-      dict lappend levels leaf [list [$load instance] [sinks_below [$load instance]]]
+
+proc output_pin {inst} {
+  return [get_pins -of_objects $inst -filter "direction==output"]
+}
+
+proc load_pins {inst} {
+  return [get_pins -of_objects [get_nets -of_objects [output_pin $inst]] -filter "direction==input"]
+}
+
+# clusters below an instance, each as the output of the tree cell that drives its registers and macro pins, the
+# share of them clocked on the falling edge, and the pins with their edges
+proc clusters_below {inst} {
+  set result {}
+  set sinks {}
+  foreach load [load_pins $inst] {
+    set cell [$load instance]
+    if {[get_property $cell is_buffer] || [get_property $cell is_clock_gate]} {
+      lappend result {*}[clusters_below $cell]
+    } else {
+      lappend sinks [list $load [expr {[string match SDFL* [get_property $cell ref_name]] ? "fall" : "rise"}]]
     }
   }
+  if {[llength $sinks] > 0} {
+    set falling [llength [lsearch -all -index 1 $sinks fall]]
+    lappend result [list [output_pin $inst] [expr {double($falling) / [llength $sinks]}] $sinks]
+  }
+  return $result
+}
+
+# levels: each entry is an instance, the clusters below it and the target it is balanced to, that of the clk
+# registers or that of the registers behind a kept gate
+set levels {}
+foreach inst [get_cells clock_feed_*] {
+  dict lappend levels feed [list $inst [clusters_below $inst] clk]
+}
+proc add_branch {inst target} {
+  global levels kept_gates
+  foreach load [load_pins $inst] {
+    set cell [$load instance]
+    if {[lsearch -exact $kept_gates [sta::sta_to_db_inst $cell]] >= 0} {
+      add_branch $cell kept
+    } elseif {[string match clock_mid_* [get_full_name $cell]]} {
+      dict lappend levels mid [list $cell [clusters_below $cell] $target]
+      add_branch $cell $target
+    } else {
+      dict lappend levels leaf [list $cell [clusters_below $cell] $target]
+    }
+  }
+}
+set cluster_list {}
+set clk_clusters {}
+foreach inst [get_cells clock_region_*] {
+  set clusters [clusters_below $inst]
+  lappend cluster_list {*}$clusters
+  set target clk
+  foreach load [load_pins $inst] {
+    if {[lsearch -exact $kept_gates [sta::sta_to_db_inst [$load instance]]] >= 0} {
+      set target kept
+    }
+  }
+  if {$target eq "clk"} {
+    dict lappend levels region [list $inst $clusters clk]
+    lappend clk_clusters {*}$clusters
+  }
+  add_branch $inst $target
 }
 
 # legal placement
@@ -403,56 +534,219 @@ if {$violations > 0} {
   utl::error FLW 75 "$violations placement violations after the tree"
 }
 
-# a resize moves no wire, so the parasitics are estimated once and the timer updates itself after each swap
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set tolerance 5e-12
-set moves {}
-set balance_report {}
-proc balance_round {label resize} {
-  global levels tolerance moves balance_report gate_sizes buffer_sizes db
-  dict for {level entries} $levels {
-    sta::worst_slack_cmd max
-    set sum 0.0
-    set count 0
-    set deviations {}
-    foreach entry $entries {
-      set times [lmap sink [lindex $entry 1] {latency $sink}]
-      set sum [expr {$sum + [tcl::mathop::+ {*}$times]}]
-      incr count [llength $times]
-      lappend deviations $times
+
+# the registers and macros pass no arrival on while the tree is balanced, because a read after a resize would
+# otherwise time the data paths again up to the clock pin's level, which took five to ten times as long
+set clocked_cells [get_cells -filter "ref_name=~SDF*||is_memory==1" *]
+set_disable_timing $clocked_cells
+
+# a swap drops the parasitic estimate of the swapped cell's nets, so those two nets are estimated again after
+# each swap; without that the timer reads them as ideal wires
+proc resize {inst master} {
+  global db
+  [sta::sta_to_db_inst $inst] swapMaster [$db findMaster $master]
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] in {A Y CLK GCLK}} {
+      est::estimate_parasitic_net [get_nets -of_objects $pin]
     }
-    set target [expr {$sum / $count}]
-    set resized 0
-    set low 0.0
-    set high 0.0
-    foreach entry $entries times $deviations {
-      set inst [lindex $entry 0]
-      set deviation [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
-      set low [expr {min($low, $deviation)}]
-      set high [expr {max($high, $deviation)}]
-      set master [get_property $inst ref_name]
-      set sizes [expr {[string match ICG* $master] ? $gate_sizes : $buffer_sizes}]
-      set index [lsearch -exact $sizes $master]
-      set step 0
-      if {$deviation > $tolerance && $index < [llength $sizes] - 1} {
-        set step 1
-      } elseif {$deviation < -$tolerance && $index > 0} {
-        set step -1
-      }
-      set name [get_full_name $inst]
-      if {!$resize || $step == 0 || ($level eq "leaf" && [dict exists $moves $name] && [dict get $moves $name] == -$step)} continue
-      dict set moves $name $step
-      [sta::sta_to_db_inst $inst] swapMaster [$db findMaster [lindex $sizes [expr {$index + $step}]]]
-      incr resized
-    }
-    lappend balance_report [format "%-8s %-6s mean %6.1f ps, entries from %6.1f to %+6.1f ps, %4d of %4d resized" $label \
-      $level [expr {$target * 1e12}] [expr {$low * 1e12}] [expr {$high * 1e12}] $resized [llength $entries]]
   }
 }
-for {set round 0} {$round < 8} {incr round} {
-  balance_round "round $round" 1
+
+proc sizes_of {inst} {
+  global gate_sizes buffer_sizes
+  return [expr {[string match ICG* [get_property $inst ref_name]] ? $gate_sizes : $buffer_sizes}]
 }
+
+# no driver is made smaller than the size that keeps its loads within the slew guard. SS slew reads about 1.4
+# times TT, and the routed tree of r13 read about 1.07 times the estimate (1.15 at the 95th percentile), so 66 ps
+# at the registers' clock pins holds the sign-off limit of 60 ps at TT. Inside the tree 90 ps keeps a mid from
+# being so weak that a change of its loads moves them all
+set slew_guards {leaf 66e-12 feed 90e-12 region 90e-12 mid 90e-12}
+set floors {}
+proc guard_slew {insts slew_guard} {
+  global floors
+  while {[llength $insts] > 0} {
+    set raised {}
+    foreach inst $insts {
+      set slew [get_property [output_pin $inst] slew_max]
+      if {$slew * 1e-12 > $slew_guard - 10e-12} {
+        foreach load [load_pins $inst] {
+          set slew [expr {max($slew, [get_property $load slew_max])}]
+        }
+      }
+      set sizes [sizes_of $inst]
+      set index [lsearch -exact $sizes [get_property $inst ref_name]]
+      if {$slew * 1e-12 > $slew_guard && $index < [llength $sizes] - 1} {
+        resize $inst [lindex $sizes [incr index]]
+        dict set floors [get_full_name $inst] $index
+        lappend raised $inst
+      }
+    }
+    set insts $raised
+  }
+}
+
+# the wire from each cluster's driver to the mean of its registers, read once for each level
+proc read_wires {} {
+  global cluster_list wires
+  set wires {}
+  foreach cluster $cluster_list {
+    lassign $cluster pin share sinks
+    set sum 0.0
+    foreach sink $sinks {
+      set sum [expr {$sum + [latency {*}$sink]}]
+    }
+    dict set wires $pin [expr {$sum / [llength $sinks] - [edge_latency $pin $share]}]
+  }
+}
+
+proc cluster_times {clusters} {
+  global wires
+  return [lmap cluster $clusters {expr {[edge_latency [lindex $cluster 0] [lindex $cluster 1]] + [dict get $wires [lindex $cluster 0]]}}]
+}
+
+# a size is better if it brings the latest cluster closer to the target without passing it by more than 2 ps, or
+# if it is faster while the entry is late
+proc closer {time best target} {
+  set limit [expr {$target + 2e-12}]
+  if {$time > $limit} {
+    return [expr {$best > $limit && $time < $best}]
+  }
+  return [expr {$best > $limit || abs($time - $target) < abs($best - $target)}]
+}
+
+# every entry of a level takes a size step at once and the timer is read once for the step, since a read after a
+# resize propagates the whole clock network again (about 0.1 s). An entry stops once its latest cluster has
+# crossed the target and keeps the best size it met
+proc equalize {level} {
+  global levels floors targets slew_guards
+  set entries [dict get $levels $level]
+  set active {}
+  for {set i 0} {$i < [llength $entries]} {incr i} {
+    lassign [lindex $entries $i] inst clusters key
+    set goal($i) [dict get $targets $key]
+    set sizes($i) [sizes_of $inst]
+    set name [get_full_name $inst]
+    set floor($i) [expr {[dict exists $floors $name] ? [dict get $floors $name] : 0}]
+    set start($i) [lsearch -exact $sizes($i) [get_property $inst ref_name]]
+    set index($i) $start($i)
+    set best($i) $start($i)
+    set time [tcl::mathfunc::max {*}[cluster_times $clusters]]
+    set reached($i) $time
+    set step($i) [expr {$time < $goal($i) ? -1 : 1}]
+    lappend active $i
+  }
+  while {[llength $active] > 0} {
+    set moved {}
+    foreach i $active {
+      set next [expr {$index($i) + $step($i)}]
+      if {$next < $floor($i) || $next >= [llength $sizes($i)]} continue
+      resize [lindex $entries $i 0] [lindex $sizes($i) $next]
+      set index($i) $next
+      lappend moved $i
+    }
+    set active {}
+    foreach i $moved {
+      set time [tcl::mathfunc::max {*}[cluster_times [lindex $entries $i 1]]]
+      if {[closer $time $reached($i) $goal($i)]} {
+        set best($i) $index($i)
+        set reached($i) $time
+      }
+      if {($step($i) < 0) != ($time >= $goal($i))} {
+        lappend active $i
+      }
+    }
+  }
+  set resized 0
+  set insts {}
+  for {set i 0} {$i < [llength $entries]} {incr i} {
+    set inst [lindex $entries $i 0]
+    if {$index($i) != $best($i)} {
+      resize $inst [lindex $sizes($i) $best($i)]
+    }
+    if {$best($i) != $start($i)} {
+      incr resized
+    }
+    lappend insts $inst
+  }
+  guard_slew $insts [dict get $slew_guards $level]
+  return $resized
+}
+
+set balance_report {}
+proc balance_round {label resize {sized {feed region mid leaf}}} {
+  global levels balance_report targets
+  read_wires
+  foreach level {feed region mid leaf} {
+    set resized {}
+    if {$resize && $level in $sized} {
+      set resized [format ", %4d resized" [equalize $level]]
+      read_wires
+    }
+    foreach key {clk kept} {
+      set latest_times {}
+      set sum 0.0
+      set count 0
+      foreach entry [dict get $levels $level] {
+        lassign $entry inst clusters target
+        if {$target ne $key} continue
+        set times [cluster_times $clusters]
+        lappend latest_times [tcl::mathfunc::max {*}$times]
+        foreach time $times cluster $clusters {
+          set sum [expr {$sum + $time * [llength [lindex $cluster 2]]}]
+          incr count [llength [lindex $cluster 2]]
+        }
+      }
+      if {$count == 0} continue
+      lappend balance_report [format "%-7s %-6s %-4s mean %6.1f ps, %4d entries with their latest cluster from %6.1f to\
+        %6.1f ps%s" $label $level $key [expr {$sum / $count * 1e12}] [llength $latest_times] \
+        [expr {[tcl::mathfunc::min {*}$latest_times] * 1e12}] [expr {[tcl::mathfunc::max {*}$latest_times] * 1e12}] \
+        $resized]
+    }
+  }
+}
+
+# targets
+# with every driver at its largest size, the target of clk is the latency that all but the latest 2% of its
+# registers reach; those keep the largest drivers and set the insertion delay. Behind a kept gate the target is the
+# latest of its registers, and its region buffer keeps the largest size. The leaf buffers of registers are read at
+# BUFx12, since a larger leaf loads its mid more than it gains itself, but a macro's leaf drives some 50 fF of pins
+foreach level {feed region mid leaf} {
+  foreach entry [dict get $levels $level] {
+    lassign $entry inst clusters
+    set sizes [sizes_of $inst]
+    set index end
+    if {$level eq "leaf" && $sizes eq $buffer_sizes
+        && ![get_property [[lindex $clusters 0 2 0 0] instance] is_memory]} {
+      set index [lsearch $sizes BUFx12_*]
+    }
+    resize $inst [lindex $sizes $index]
+  }
+}
+read_wires
+set weighted {}
+foreach time [cluster_times $clk_clusters] cluster $clk_clusters {
+  lappend weighted [list $time [llength [lindex $cluster 2]]]
+}
+set weighted [lsort -real -index 0 $weighted]
+set total [tcl::mathop::+ {*}[lmap entry $weighted {lindex $entry 1}]]
+set count 0
+foreach entry $weighted {
+  lassign $entry target size
+  incr count $size
+  if {$count >= 0.98 * $total} break
+}
+set kept_clusters [lmap cluster $cluster_list {expr {[lsearch -exact $clk_clusters $cluster] < 0 ? $cluster : [continue]}}]
+set targets [dict create clk $target kept [tcl::mathfunc::max {*}[cluster_times $kept_clusters]]]
+lappend balance_report [format "targets: clk %.1f ps (clusters from %.1f to %.1f ps with every driver at its largest\
+  size), kept gates %.1f ps" [expr {$target * 1e12}] [expr {[lindex $weighted 0 0] * 1e12}] \
+  [expr {[lindex $weighted end 0] * 1e12}] [expr {[dict get $targets kept] * 1e12}]]
+
+balance_round "sized" 1
+balance_round "trimmed" 1
+balance_round "trimmed" 1 {leaf}
 
 # the resized cells are legalized again with short moves, and the balance is read once more
 detailed_placement -max_displacement {20 20}
@@ -462,6 +756,7 @@ if {$violations > 0} {
 }
 estimate_parasitics -placement
 balance_round "legal" 0
+unset_disable_timing $clocked_cells
 set tree_minutes [expr {([clock seconds] - $start_time) / 60.0}]
 
 # constraints again
@@ -523,7 +818,7 @@ write_db $output_db
 set tree_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^clock_(root|spine|quadrant|region|mid|leaf)} $name -> level]} {
+  if {[regexp {^clock_(root|spine|quadrant|feed|region|mid|leaf)} $name -> level]} {
     dict incr tree_cells $level
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     dict incr tree_cells gate

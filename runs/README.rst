@@ -26,6 +26,7 @@ r14  440e19b  clock tree     -337.8    -334.7    +9.2     --        --       17,
 r15  5d781e5  global route   -385.1    -195.4    +5.0     5,060     --       17,458 um2  west band and spine corridor
 r16  97a9be4  clock tree     -334.7    -255.9    +3.4     --        --       17,512 um2  netlist against the RTL
 r17  f21d73d  detail round   -317.5    -158.6    +20.6    5,007     72,662   17,651 um2  present flow, two router rounds
+r18  97a9be4  clock tree     -293.1    -264.5    +8.2     --        --       17,458 um2  tree sized toward one target
 ===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
@@ -38,7 +39,9 @@ run25, the r13 netlist placed on the floorplan of 5d781e5, at global route
 after the tree and hold repair. r16 gives its figures after the tree and
 hold repair for the synthesis change of its record on 97a9be4. r17 gives
 run29's timing at global route (at placement it reached -34.6 ps) and the
-router's violations after two rounds.
+router's violations after two rounds. r18 gives its figures after the tree
+and hold repair in the same way, with the tree of its record applied to
+97a9be4 on the placement of run21.
 
 r04, r07 and every run from r09 on are placed with setup repair, the others
 without. From r07 on, repair may swap cells to SLVT. r09 gives its figures at

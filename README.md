@@ -65,7 +65,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, all read in place, and Debian's
     make scan_flush   # scan flush of the placed netlist
     make cts          # clock tree, the repair after it in both modes, and its timing at SS and FF
     make timing_cts   # timing after the tree at SS and FF in both modes
-    make check_clocks # insertion delay and skew at SS, TT and FF
+    make check_clocks # insertion delay, skew and clock pin slew at SS, TT and FF
     make grt          # global route
     make route        # detailed route from the global route's database and guides
     make final        # fill, final database, netlist and GDS
