@@ -34,7 +34,7 @@ rounds. r17 is the present flow taken through two detailed-route rounds.
 | Planned size | 100,000 cells | 106,440 cells at STREAMS = 32 (25,116 flops) | r17, f21d73d | met (limit 1.5 times) |
 | Utilization | 53% | 53.00% by `make utilization` on the scan database | r13, 8fb1bb4 | met |
 | SLVT share | at most 25% | 3.55% of the final layout's standard cells | r13, 440e19b | met |
-| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | after the tree, on estimated parasitics: 358.3 ps and 138.9 ps for `clk` at SS, 332.1 ps and 61.9 ps for `axil_clk` (`make check_clocks`, derates in); r13 on its final layout: 368.1 ps and 151.7 ps, 401.8 ps and 112.5 ps | r17, f21d73d; r13, 440e19b | open |
+| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | after the tree, on estimated parasitics: 358.3 ps and 138.9 ps for `clk` at SS, 332.1 ps and 61.9 ps for `axil_clk` (`make check_clocks`, derates in); r13 on its final layout: 368.1 ps and 151.7 ps, 401.8 ps and 112.5 ps. The tree of 85dcf26 (r18) reads 336.3 ps and 79.2 ps on the r13 placement and 350.8 ps and 94.6 ps on r17's, on estimated parasitics | r17, f21d73d; r18, 85dcf26; r13, 440e19b | open |
 | Routing on M1 to M7 | no overflow, no violation | global route: 5,007 overflow after two rounds (r17; M2 1,062, M4 1,485, M6 2,383); detailed route: 72,662 router violations after two rounds, most on M2. r13: 81,521 and 147,503 after two rounds | r17, f21d73d; r13, 440e19b | open |
 | Static IR drop | 3% per rail | VDD 1.95% (13.6 mV), VSS 2.05% (14.4 mV) by the sign-off command's ir check on the r13 layout with the grid of d4d91c7 (its own grid for the link register files); r13 as built: 5.32% and 3.36% | r13 layout, d4d91c7 | met on the r13 layout, no routed run on the new grid |
 | Layout | routed GDS, M1 to M7 | GDS of 558,760 instances streamed with the platform's layer map, macros as empty black boxes; hand-off LEF, SPEF, Liberty at TT, SS and FF, netlist and constraints by `make views` | r13, 440e19b | built, not clean |
