@@ -29,6 +29,7 @@ r17  f21d73d  detail round   -317.5    -158.6    +20.6    5,007     72,662   17,
 r18  97a9be4  clock tree     -293.1    -264.5    +8.2     --        --       17,458 um2  tree sized toward one target
 r19  ee7dc3c  GDS            -198.9    -163.1    -44.3    5,424     53,283   17,651 um2  port registers, second sign-off
 r20  3c063fd  detail round   -123.3    -37.7     -13.1    2,577     286      17,630 um2  west pins, router rounds
+r21  688e686  GDS            -160.2    -167.1    -27.0    2,577     286      17,630 um2  third sign-off, on r20's layout
 ===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
@@ -47,6 +48,9 @@ and hold repair in the same way, with the tree of its record applied to
 r19 gives the sign-off command's setup and hold on extracted parasitics, the
 global route of run33 and the router's violations after two rounds of run34.
 r20 gives run43's timing at global route and the router's violations after 15 rounds.
+r21 gives the sign-off command's setup and hold on extracted parasitics of
+run43's final layout (r20), the overflow of its global route and the sign-off
+router check's violation count.
 
 r04, r07 and every run from r09 on are placed with setup repair, the others
 without. From r07 on, repair may swap cells to SLVT. r09 gives its figures at
