@@ -107,7 +107,7 @@ cts: $(CTS_DB) $(CTS_TIMING_SUMMARY)
 REPAIR_HOLD ?= 1
 CTS_REPAIR_SETUP ?= $(REPAIR_SETUP)
 
-$(BUILD)/cts/inputs.sha1: flow/cts.tcl flow/platform.tcl $(PLACE_DB) $(FUNC_SDC) FORCE
+$(BUILD)/cts/inputs.sha1: flow/cts.tcl flow/clock_balance.tcl flow/platform.tcl $(PLACE_DB) $(FUNC_SDC) FORCE
 	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) REPAIR_SETUP=$(CTS_REPAIR_SETUP) REPAIR_HOLD=$(REPAIR_HOLD))
 
 $(CTS_FUNC_DB): $(BUILD)/cts/inputs.sha1
@@ -195,7 +195,7 @@ ROUTE_DB := $(BUILD)/route/$(TOP).odb
 
 grt: $(GRT_DB)
 
-$(BUILD)/grt/inputs.sha1: flow/global_route.tcl flow/platform.tcl $(CTS_DB) $(FUNC_SDC) FORCE
+$(BUILD)/grt/inputs.sha1: flow/global_route.tcl flow/clock_balance.tcl flow/platform.tcl $(CTS_DB) $(FUNC_SDC) FORCE
 	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) GRT_ITERATIONS=$(GRT_ITERATIONS))
 
 $(GRT_DB): $(BUILD)/grt/inputs.sha1

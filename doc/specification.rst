@@ -402,7 +402,8 @@ builder, which puts the macro clock pins on a tree of their own and left the
 buffer stands at the clock pin and drives one trunk wire north to a spine
 buffer in the middle of the die, which feeds two buffers for each quadrant on
 the spine, one for the nearer and one for the farther half of the quadrant's
-regions. The trunk nets are routed on M5 and M6 at double width and double
+regions. The trunk nets are routed on M5 and M6 at three times the minimum
+width, since the deck bars an even multiple of it there, and at double
 spacing. Below the quadrants, region buffers drive up to six mid buffers
 within 50 um, and mid buffers up to eight leaves within 40 um. A leaf is a
 buffer for a cluster of about 20 registers of one clock edge within 25 um, a
@@ -430,6 +431,18 @@ gave at most 47 ps at TT (r18), and a driver inside the tree keeps its loads
 within 90 ps. A resized cell's nets are estimated again at once, since a swap
 drops their estimate (r14). The balance is read again after the last
 legalization and after repair.
+
+The routed clock nets do not follow the placement estimate: in r21 the
+routed arrivals ran 3 to 88 ps past it, most at station 1, whose regions the
+quadrant buffer reaches through the crowded spine. Global-route parasitics
+follow the routed ones there (a residual of 13 ps, standard deviation 7 ps),
+so the global route stage balances the tree again on them, after a repair of
+slew and load on the same parasitics with a 20% margin. A resized cell's
+nets can be estimated again only from placement, so each cluster first takes the
+difference between its global-route and placement latencies as an offset,
+the balance runs on the placement estimate with those offsets, and the moved
+cells are then routed again. In r22 this took the latest cluster on
+global-route parasitics from 370.3 to 322.2 ps.
 
 Insertion delay, skew and clock pin slew are measured by `make check_clocks`
 at SS, TT and FF with the derates of the constraints, from the clock pin to

@@ -56,9 +56,81 @@ if {[info exists ::env(GRT_ITERATIONS)] && $::env(GRT_ITERATIONS) ne ""} {
 tee -variable grt_output [concat global_route $grt_arguments]
 set grt_minutes [expr {([clock seconds] - $start_time) / 60.0}]
 
+# repair and clock balance on global-route parasitics
+# the routed scan enable and scan chain nets of r21 broke the slew limit at 532 pins that the placement estimate
+# had passed, so slew and load are repaired again on these parasitics, with a margin of 20% since these found
+# only 10 of those nets; the repair routes its new nets itself, and the legalizer's moves are routed again after it.
+# the tree was balanced on the placement estimate, and in r21 its routed arrivals came out 3 to 88 ps later than
+# estimated (sd 14 ps), most where its nets cross the crowded spine and bank 1's row. Global-route parasitics
+# followed the routed ones there with a residual of sd 7 ps, so the tree is balanced again on them. A resized
+# cell's nets can only be estimated again from placement, so each cluster keeps the difference that the global
+# route made to it as an offset, and the balance runs on the placement estimate with those offsets; the
+# global-route estimate is read again at the end. The repair comes first, since the sizes that the balance sets
+# through the database leave the estimate in a state that the resizer refuses (EST-0104). GRT_REPAIR=0 skips both.
+set balance_report {}
+set clock_balanced 0
+set incremental_output ""
+if {$::clock_tree_built && !([info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) eq "0")} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL* TIE* TAPCELL* FILLER* DECAP*}
+  set incremental_arguments [list -end_incremental -verbose]
+  if {$allow_congestion} {
+    lappend incremental_arguments -allow_congestion
+  }
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20
+  global_route -start_incremental
+  detailed_placement -max_displacement {20 20}
+  tee -variable repair_output [concat global_route $incremental_arguments]
+
+  set db [ord::get_db]
+  set kept_gates {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      if {![$pin is_top_level_port]} {
+        lappend kept_gates [[sta::sta_to_db_pin $pin] getInst]
+      }
+    }
+  }
+  unset_timing_derate
+  estimate_parasitics -global_routing
+  source flow/clock_balance.tcl
+  collect_levels
+  set clocked_cells [clocked_cells]
+  set_disable_timing $clocked_cells
+  balance_round "global" 0
+  set routed_times [cluster_times $cluster_list]
+  estimate_parasitics -placement
+  read_wires
+  foreach cluster $cluster_list routed $routed_times estimated [cluster_times $cluster_list] {
+    dict set wire_offsets [lindex $cluster 0] [expr {$routed - $estimated}]
+  }
+  set_targets
+  balance_round "sized" 1
+  balance_round "trimmed" 1
+  balance_round "trimmed" 1 {leaf}
+  unset_disable_timing $clocked_cells
+  global_route -start_incremental
+  detailed_placement -max_displacement {20 20}
+  set violations [check_placement -verbose]
+  if {$violations > 0} {
+    utl::error FLW 46 "$violations placement violations after the repair and clock balance"
+  }
+  tee -variable incremental_output [concat global_route $incremental_arguments]
+  set incremental_output "$repair_output\n$incremental_output"
+  set wire_offsets {}
+  estimate_parasitics -global_routing
+  set_disable_timing $clocked_cells
+  balance_round "rerouted" 0
+  unset_disable_timing $clocked_cells
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set clock_balanced 1
+}
+
 set overflow_rows {}
 set in_table 0
-foreach line [split $grt_output \n] {
+# the last congestion table is that of the incremental route after the clock balance, where one ran
+foreach line [split "$grt_output\n$incremental_output" \n] {
   if {[string match {*GRT-0096*} $line]} {
     set overflow_rows {}
     set in_table 1
@@ -212,6 +284,11 @@ foreach row $overflow_rows {
   puts $handle [format "%-6s %10d %10d %6.2f%% %9d" $layer $resource $demand $usage $overflow]
 }
 puts $handle ""
+if {$clock_balanced} {
+  puts $handle "clock balance on global-route parasitics, nominal delays:"
+  puts $handle [join $balance_report \n]
+  puts $handle ""
+}
 puts $handle "parasitics from $parasitics_source"
 puts $handle [format "setup at %s worst %.1f ps tns %.1f ps, hold worst %.1f ps tns %.1f ps" \
   $corners $setup_worst $setup_total $hold_worst $hold_total]
