@@ -91,5 +91,33 @@ overflow 36 (M6 23), every trunk net with its rule, but setup -185.4 ps and
 -86.9 ns at global route against -123.3 ps and -37.7 ns, the input paths of
 the west band 20 to 60 ps slower on their estimated wires. It was not taken.
 
-Not run: the detailed route and sign-off of run52, and its SPEF, which alone
-can show how much of the gain holds once routed.
+Routed
+------
+
+run52 then went through the detailed route with the settings of r20
+(`DRT_END_ITERATION=14`, 14 threads, 139.5 minutes, 317 violations left
+against run43's 286), `make final` and `make views`, and `make check_clocks`
+read the SPEF that `make views` extracted (derates in):
+
+==========================  ============================  ============================
+Corner                      r21 (run43): clk insertion,   run52: clk insertion, skew
+                            skew
+==========================  ============================  ============================
+SS                          428.8 ps, 177.3 ps            378.7 ps, 131.3 ps
+TT                          356.0 ps, 150.8 ps            313.6 ps, 112.0 ps
+FF                          318.4 ps, 136.6 ps            280.2 ps, 101.6 ps
+Clock pins over 60 ps, TT   45 (worst 68.9 ps)            38 (worst 67.9 ps)
+==========================  ============================  ============================
+
+The routed tree is 50 ps earlier at its latest sink and 46 ps narrower at SS,
+and meets the insertion limit at TT; at SS it still misses by 28.7 ps of
+insertion and 51.3 ps of skew. The latest sink is still in station 1 and the
+earliest in egress 1's port register. `axil_clk` reads 329.1 ps and 49.4 ps
+at SS.
+
+The picture is `flow/finish.tcl`'s layout picture of run52's final database,
+scaled to 720 x 480 pixels.
+
+.. image:: r22_routed.png
+
+Not run: the sign-off command on run52's layout.

@@ -10,7 +10,7 @@ the host has mapped its pages again. The block is one flat level,
 west, two replay ports to the east, and fault records, resumes and an
 AXI4-Lite slave to the north.
 
-![Routed block, r20](doc/layout.png)
+![Routed block, r22](doc/layout.png)
 
 The specification, the interface, the design review and the model-checking
 notes are in `doc/`; the run records are in `runs/`.
@@ -34,7 +34,7 @@ ran 15 rounds; r13 and r19 were the first two.
 | Planned size | 100,000 cells | 106,440 cells at STREAMS = 32 (25,116 flops) | r17, f21d73d | met (limit 1.5 times) |
 | Utilization | 53% | 53.01% by `make utilization` (17,630 um2 of scan-inserted cells over 33,260 um2 of free core) | r21, 688e686 | met |
 | SLVT share | at most 25% | 8.77% of the final layout's 139,575 standard cells | r21, 688e686 | met |
-| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | on the final layout's SPEF (derates in): `clk` 428.8 ps and 177.3 ps at SS, 356.0 ps and 150.8 ps at TT, 318.4 ps and 136.6 ps at FF; `axil_clk` 358.8 ps and 53.1 ps at SS; 45 clock pins over 60 ps of slew at TT. Routed arrivals exceed the placement estimate by 3 to 88 ps, most at station 1. With the tree balanced again at global route (eef85b3, run52), the latest cluster on global-route parasitics fell from 370.3 to 322.2 ps nominal; not yet routed | r21, 688e686; r22, eef85b3 | open |
+| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | on the final layout's SPEF (derates in): `clk` 428.8 ps and 177.3 ps at SS, 356.0 ps and 150.8 ps at TT, 318.4 ps and 136.6 ps at FF; `axil_clk` 358.8 ps and 53.1 ps at SS; 45 clock pins over 60 ps of slew at TT. Routed arrivals exceed the placement estimate by 3 to 88 ps, most at station 1. With the tree balanced again at global route (eef85b3, run52, routed, SPEF from `make views`): `clk` 378.7 ps and 131.3 ps at SS, 313.6 ps and 112.0 ps at TT, 280.2 ps and 101.6 ps at FF | r21, 688e686; r22, eef85b3 | open |
 | Routing on M1 to M7 | no overflow, no violation | global route: 2,577 overflow after two rounds (M2 692, M4 791, M6 1,068); detailed route: 286 violations after 15 router rounds (`DRT_END_ITERATION=14`), the same 286 by the sign-off router check, no open net. r19: 5,424 and 52,270 | r21, 688e686 (run43) | open |
 | Static IR drop | 3% per rail | VDD 1.74% (12.1 mV), VSS 1.77% (12.4 mV) by the sign-off command's ir check, with the specification's SRAM powers | r21, 688e686 | met |
 | Layout | routed GDS, M1 to M7 | GDS of 574,032 instances streamed with the platform's layer map, macros as empty black boxes; hand-off LEF, SPEF, Liberty at TT, SS and FF, netlist and constraints by `make views` | r21, 688e686 | built, not clean |
@@ -96,8 +96,8 @@ stream decode, ingress 1 into the fault reporter's entries, the park unit's
 writes into the far stations, the order tracker into the replay arbiter),
 hold at FF and from `scan_in`, the clock tree's insertion and skew on the
 routed layout (its routed arrivals run up to 88 ps past the placement
-estimate, r21; the balance on global-route parasitics of eef85b3 awaits its
-first detailed route, r22), the global-route overflow (the park beat bits still cross
+estimate, r21; with the balance on global-route parasitics of eef85b3 the
+routed tree reads 378.7 ps and 131.3 ps at SS, r22), the global-route overflow (the park beat bits still cross
 the spine about twice, r20) and the detailed route's 286 violations, the
 slew of the scan nets, the rtl check (r21 fails where r19 passed), and every
 sign-off check listed in `signoff/pending`. The block is not signed off.
