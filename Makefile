@@ -213,6 +213,45 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha1
 	  ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION=$(DRT_END_ITERATION) \
 	  openroad -no_init -exit -threads $(DRT_THREADS) -log $(@D)/detailed_route.log flow/detailed_route.tcl
 
+# ECO on the routed database
+# an SLVT swap on the failing setup paths, slew and hold repair on the extracted wires, and the wires of the router's
+# leftover violations taken off; the detailed route then routes what lost its wires and repairs from the rest. The
+# router stops with DRT-1231 where a pin beside kept wires has no access point left, so that pin's net also loses its
+# wires and the route is run again, up to five times.
+ECO_EDIT_DB := $(BUILD)/eco/$(TOP).edit.odb
+ECO_DB := $(BUILD)/eco/$(TOP).odb
+ECO_DRT_END_ITERATION ?= 24
+
+.PHONY: eco
+
+eco: $(ECO_DB)
+
+$(BUILD)/eco/inputs.sha1: flow/eco.tcl flow/net_names.tcl flow/platform.tcl $(ROUTE_DB) $(FUNC_SDC) FORCE
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD))
+
+$(ECO_EDIT_DB): $(BUILD)/eco/inputs.sha1
+	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$@ SDC=$(FUNC_SDC) ROUTE_VIOLATIONS=$(BUILD)/route/drc.rpt REPORT_DIR=$(@D) \
+	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD) \
+	  $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+
+$(BUILD)/eco/route_inputs.sha1: flow/detailed_route.tcl flow/platform.tcl $(ECO_EDIT_DB) FORCE
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) DRT_THREADS=$(DRT_THREADS))
+
+$(ECO_DB): $(BUILD)/eco/route_inputs.sha1
+	@mkdir -p $(@D)/route
+	@rm -f $(@D)/route/lost_access.txt
+	@for attempt in 1 2 3 4 5; do \
+	  INPUT_DB=$(ECO_EDIT_DB) OUTPUT_DB=$@ REPORT_DIR=$(@D)/route LOST_ACCESS=$(@D)/route/lost_access.txt \
+	    VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) \
+	    openroad -no_init -exit -threads $(DRT_THREADS) -log $(@D)/route/detailed_route_$$attempt.log \
+	    flow/detailed_route.tcl > /dev/null 2>&1 && exit 0; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	    $(@D)/route/detailed_route_$$attempt.log | head -1); \
+	  if [ -z "$$pin" ]; then tail -3 $(@D)/route/detailed_route_$$attempt.log; exit 1; fi; \
+	  echo "ECO route attempt $$attempt: no access point at $$pin, its net is routed again"; \
+	  echo "$$pin" >> $(@D)/route/lost_access.txt; \
+	done; exit 1
+
 # fill, final database, netlist and GDS
 FINAL_DB := $(BUILD)/final/$(TOP).odb
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
@@ -220,11 +259,11 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 final: $(FINAL_GDS)
 
-$(BUILD)/final/inputs.sha1: flow/finish.tcl flow/platform.tcl $(ROUTE_DB) FORCE
+$(BUILD)/final/inputs.sha1: flow/finish.tcl flow/net_names.tcl flow/platform.tcl $(ECO_DB) FORCE
 	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS))
 
 $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) &: $(BUILD)/final/inputs.sha1
-	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$(FINAL_DB) OUTPUT_NETLIST=$(FINAL_NETLIST) OUTPUT_GDS=$(FINAL_GDS) REPORT_DIR=$(@D) \
+	INPUT_DB=$(ECO_DB) OUTPUT_DB=$(FINAL_DB) OUTPUT_NETLIST=$(FINAL_NETLIST) OUTPUT_GDS=$(FINAL_GDS) REPORT_DIR=$(@D) \
 	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
 # hand-off views of the final layout: abstract LEF, SPEF, Liberty at SS, TT and FF (one session each, the typical

@@ -6,9 +6,29 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir [file dirname $output_db]
 set allow_congestion [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)}]
 
-# the guides of the global route stage; the clock keeps M4 to M7 as there
+# the guides of the global route stage, or those that an ECO database keeps; the clock keeps M4 to M7 as there
 set_routing_layers -signal M2-M7 -clock M4-M7
-read_guides [file rootname $::env(INPUT_DB)].guide
+set guide_file [file rootname $::env(INPUT_DB)].guide
+if {[file exists $guide_file]} {
+  read_guides $guide_file
+}
+
+# pins that lost their access points in an earlier attempt of an ECO route; their nets are routed again
+if {[info exists ::env(LOST_ACCESS)] && [file exists $::env(LOST_ACCESS)]} {
+  set block [ord::get_db_block]
+  set handle [open $::env(LOST_ACCESS)]
+  foreach pin [split [string trim [read $handle]] \n] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 48 "no connected pin $pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  close $handle
+}
 
 proc wire_length_total {table} {
   set total 0.0

@@ -120,4 +120,45 @@ scaled to 720 x 480 pixels.
 
 .. image:: r22_routed.png
 
-Not run: the sign-off command on run52's layout.
+Sign-off on run52
+-----------------
+
+The sign-off command (version 1.6d, `signoff run signoff/ridgeback_fre.toml
+-j 4`, 99 minutes) then ran alone on run52's final layout, without the own
+checks of `make signoff`. It gave SIGNOFF FAIL with 19 checks passed; equiv
+failed, and rtl, routing, drc, lvs, slack, clocks and electrical stay open:
+
+=================================  ===================================  ===================================
+Check                              r21 (run43)                          r22 (run52)
+=================================  ===================================  ===================================
+Setup at SS, func                  -160.2 ps, 3,468 endpoints,          -144.5 ps, 3,277 endpoints,
+                                   -167.1 ns                            -163.5 ns
+Outputs at SS                      -8.6 ps, 7 endpoints                 -11.9 ps, 8 endpoints
+Hold at FF, func                   -23.8 ps, 31 endpoints               -17.8 ps, 46 endpoints
+Hold at SS, func and shift         -25.5 ps and -27.0 ps                -22.9 ps and -25.0 ps
+                                   (`scan_in[7]`)                       (`scan_in[7]`)
+Pins over the slew limit, SS       532                                  155 (worst 561 ps, `scan_en`
+                                                                        at station 3's gate copies)
+Port registers over the port skew  30                                   0
+Clock pins over 60 ps, TT          45 (worst 68.9 ps)                   38 (worst 67.9 ps)
+Router violations                  286                                  318
+LVS shorts                         25                                   44
+Judged DRC rules                   5 (M4, M5, M6)                       2 (M4.S.1 and M4.S.2, 2 each)
+Static drop VDD, VSS               1.74%, 1.77%                         1.74%, 1.77%
+equiv                              pass                                 fail
+=================================  ===================================  ===================================
+
+The trunk at three times the minimum width cleared the M5.W.3 and M6.W.3
+markers, and the slew repair at global route took the slew misses from 532
+to 155 pins. The port skew passes now that the tree is balanced on
+global-route parasitics.
+
+equiv now fails in the same way as rtl did in r21: the 2,272 launch
+registers behind the 120 copies of the stations' launch gates are reported
+with clocks and edges that differ from the synthesized netlist. The copies'
+clock paths (clock pin, root, spine, quadrant, feed, region, gate copy) and
+their enable nets have the same structure in r19's database, where both
+checks passed, in r21's, where equiv passed, and in run52's. The cause is
+not found. A detailed-route trial and the ECO stage of r23 ran beside this
+run on the same machine; whether the proof depends on the machine's load was
+not tested.
