@@ -1,0 +1,74 @@
+r23: ECO on the routed database
+================================
+
+r22's sign-off run read -144.5 ps and -163.5 ns of setup at SS, 46 hold
+misses at FF, 155 pins over the slew limit and 318 router violations on
+run52's final layout. None of these needs a new placement: the failing paths
+can be swapped to SLVT without moving a cell, the slew and hold misses take
+a few hundred buffers, and the router's leftover violations sit on about 200
+nets. The new stage `flow/eco.tcl` (28b51ab) does this on the routed
+database, and `make eco` then continues the detailed route from the kept
+wires.
+
+Trials
+------
+
+A continuation of run52's detailed route, from its database and guides with
+no change, stopped in its first round with DRT-1231 (`Pin
+u_station_4.station_beat\[74\]_reg/SE does not have access point`), a pin on
+a scan enable net next to kept wires. With the wires of that net and of the
+202 nets that the router's violation report names taken off, it ran: 6,153
+violations after the first round, 677 after the seventh and 321 after the
+twelfth, at about two minutes a round after the first two (eight minutes
+each, since they visit the whole die). It was stopped there, since the ECO
+stage below replaces it.
+
+The first ECO run (run53) read the SPEF with 969 warnings (STA-1652): the
+tree builder names each of its buffers' output nets like the buffer, and a
+SPEF node `clock_leaf_41:175` then reads as a pin of instance
+`clock_leaf_41`. The final stage already renamed those nets for the netlist,
+so the renaming moved to `flow/net_names.tcl`, which the ECO stage now runs
+before the extraction. run53 also legalized the new cells among free
+neighbours: 7,474 cells moved for 748 new ones, 15,659 nets lost their
+wires, and the incremental global route, which counts the routed wires into
+its grid, had not ended after 30 minutes of congestion rounds. run55, the
+flow of 28b51ab, locks every unchanged cell during the legalization and
+gives the incremental route two congestion rounds.
+
+ECO stage (run55)
+-----------------
+
+On run52's routed database, with parasitics extracted from its wires, at SS
+and FF (`build/eco/eco.txt`, 11.2 minutes):
+
+=================================  ====================  ====================
+Figure                             Routed (run52)        After the ECO edits
+=================================  ====================  ====================
+Setup WNS, TNS at SS               -140.6 ps, -163.0 ns  -140.6 ps, -60.2 ns
+Hold WNS at SS                     -28.1 ps              -28.1 ps
+Hold WNS, TNS at FF                -17.8 ps, -0.39 ns    -8.6 ps, -0.01 ns
+Slew misses, SS and FF             219                   42
+=================================  ====================  ====================
+
+The SLVT swap took four rounds (3,289, 1,702, 1,552 and 1,510 failing
+endpoints; 4,845, 560, 253 and 197 cells). The worst path, from
+`park3_beat[317]` into ingress 3's stream decode, does not improve, and
+neither does the hold miss from `scan_in[7]` into station 4's link queue,
+which the hold repair left (RSZ-0064). The repairs added 32 slew buffers and
+716 hold buffers; no other cell moved, and 1,682 nets were routed again.
+SLVT cells are now 12.91% of the 140,445 standard cells (`slvt_share` on the
+edited database).
+Figures after the edits rest on the resizer's estimate for the new nets.
+
+Detailed route after the ECO
+----------------------------
+
+`make eco` then continued the detailed route from the edited database on
+ten threads. The first attempt ended after about an hour with an error
+exit and a log cut off in the router's first round, where its memory stood
+at 34 GB; the kernel logged no out-of-memory kill, and the cause was not
+found. The second attempt, on eight threads, held 34 to 35 GB and was still
+in its first round after 40 minutes, where the continuation trial above had
+finished its first round in 8 minutes: with 1,682 nets to route across the
+whole die instead of 202 nets in a few places, every region of the first
+round has work among the kept wires.
