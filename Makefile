@@ -221,6 +221,10 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha1
 ECO_EDIT_DB := $(BUILD)/eco/$(TOP).edit.odb
 ECO_DB := $(BUILD)/eco/$(TOP).odb
 ECO_DRT_END_ITERATION ?= 24
+# ECO=1 puts the stage between the detailed route and the final stage. It is off by default, because the route
+# after it has twice stopped without a message about 53 minutes into its first round (r23)
+ECO ?= 0
+FINAL_INPUT_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 
 .PHONY: eco
 
@@ -259,11 +263,11 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 final: $(FINAL_GDS)
 
-$(BUILD)/final/inputs.sha1: flow/finish.tcl flow/net_names.tcl flow/platform.tcl $(ECO_DB) FORCE
-	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS))
+$(BUILD)/final/inputs.sha1: flow/finish.tcl flow/net_names.tcl flow/platform.tcl $(FINAL_INPUT_DB) FORCE
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ECO=$(ECO))
 
 $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) &: $(BUILD)/final/inputs.sha1
-	INPUT_DB=$(ECO_DB) OUTPUT_DB=$(FINAL_DB) OUTPUT_NETLIST=$(FINAL_NETLIST) OUTPUT_GDS=$(FINAL_GDS) REPORT_DIR=$(@D) \
+	INPUT_DB=$(FINAL_INPUT_DB) OUTPUT_DB=$(FINAL_DB) OUTPUT_NETLIST=$(FINAL_NETLIST) OUTPUT_GDS=$(FINAL_GDS) REPORT_DIR=$(@D) \
 	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
 # hand-off views of the final layout: abstract LEF, SPEF, Liberty at SS, TT and FF (one session each, the typical

@@ -735,8 +735,9 @@ final layout has 7.85% SLVT cells. Hold repair may also use the platform's
 delay cells HB2xp67 to HB4xp67, which the layout stages otherwise leave out
 with every fractional-drive cell.
 
-The routed database then goes through an ECO stage before fill
-(`flow/eco.tcl`). Parasitics are extracted from the routed wires and read at
+The routed database can then go through an ECO stage before fill
+(`flow/eco.tcl`, `make eco`, and `ECO=1` for the final stage to start from
+it). Parasitics are extracted from the routed wires and read at
 SS and FF. Every RVT or LVT logic cell on the worst path to a failing setup
 endpoint is swapped to SLVT, in up to four rounds and up to 20% SLVT cells;
 an SLVT cell has the footprint and pin shapes of its twin, so no wire
@@ -746,7 +747,9 @@ other cell locked. The nets of new and resized cells, and those that the
 router's violation report names, lose their wires, and the detailed route
 routes them again and repairs around them.
 Where a pin next to kept wires has no access point left (DRT-1231), its net
-also loses its wires and the route is run again.
+also loses its wires and the route is run again. The stage is off by
+default, since the route after its edits has not yet completed on the full
+design (r23).
 
 A stage has 909 ps: 30 ps of uncertainty, about 40 ps of OCV, up to 80 ps of
 skew on cross-die paths and 80 ps of flop overhead leave about 680 ps of logic

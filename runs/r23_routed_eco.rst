@@ -63,12 +63,21 @@ Figures after the edits rest on the resizer's estimate for the new nets.
 Detailed route after the ECO
 ----------------------------
 
-`make eco` then continued the detailed route from the edited database on
-ten threads. The first attempt ended after about an hour with an error
-exit and a log cut off in the router's first round, where its memory stood
-at 34 GB; the kernel logged no out-of-memory kill, and the cause was not
-found. The second attempt, on eight threads, held 34 to 35 GB and was still
-in its first round after 40 minutes, where the continuation trial above had
-finished its first round in 8 minutes: with 1,682 nets to route across the
-whole die instead of 202 nets in a few places, every region of the first
-round has work among the kept wires.
+`make eco` then continued the detailed route from the edited database. Both
+attempts, on ten threads and then on eight, ended with an error exit about
+53 minutes in, while the router was in its first round: the log stops at 8
+kB, cut off in the middle of a line, and the kernel logged no
+out-of-memory kill. A log written every 30 seconds during the second attempt
+shows the router at 34 to 36 GB, with 8 to 11 GB of the machine's 47 GB
+still free when it ended. The continuation trial above had finished its first
+round in 8 minutes; here 1,682 nets are routed again across the whole die
+instead of 202 nets in a few places, and 5,855 cells with kept wires have
+another master. A third run under the debugger was started to catch where
+the router stops; its result is not part of this record.
+
+Since the route after the ECO has not completed, `make final` starts from
+the detailed route's database unless `ECO=1` is given, and the sign-off
+figures of the present layout stay those of r22.
+
+Not run: the final stage, the views, `make check_clocks` and the sign-off
+command on an ECO layout.
