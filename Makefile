@@ -218,8 +218,10 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha1
 # leftover violations taken off; the detailed route then routes what lost its wires and repairs from the rest. The
 # router stops with DRT-1231 where a pin beside kept wires has no access point left, so that pin's net also loses its
 # wires and the route is run again, up to five times.
+# ECO_EDITS=swap makes only the SLVT swap, which keeps every wire, and its database needs no new route
+ECO_EDITS ?= all
 ECO_EDIT_DB := $(BUILD)/eco/$(TOP).edit.odb
-ECO_DB := $(BUILD)/eco/$(TOP).odb
+ECO_DB := $(if $(filter swap,$(ECO_EDITS)),$(ECO_EDIT_DB),$(BUILD)/eco/$(TOP).odb)
 ECO_DRT_END_ITERATION ?= 24
 # ECO=1 puts the stage between the detailed route and the final stage. It is off by default, because the route
 # after it has twice stopped without a message about 53 minutes into its first round (r23)
@@ -231,13 +233,14 @@ FINAL_INPUT_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 eco: $(ECO_DB)
 
 $(BUILD)/eco/inputs.sha1: flow/eco.tcl flow/net_names.tcl flow/platform.tcl $(ROUTE_DB) $(FUNC_SDC) FORCE
-	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD))
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS))
 
 $(ECO_EDIT_DB): $(BUILD)/eco/inputs.sha1
 	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$@ SDC=$(FUNC_SDC) ROUTE_VIOLATIONS=$(BUILD)/route/drc.rpt REPORT_DIR=$(@D) \
-	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD) \
+	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS) \
 	  $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 
+ifneq ($(ECO_EDITS),swap)
 $(BUILD)/eco/route_inputs.sha1: flow/detailed_route.tcl flow/platform.tcl $(ECO_EDIT_DB) FORCE
 	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) DRT_THREADS=$(DRT_THREADS))
 
@@ -255,6 +258,7 @@ $(ECO_DB): $(BUILD)/eco/route_inputs.sha1
 	  echo "ECO route attempt $$attempt: no access point at $$pin, its net is routed again"; \
 	  echo "$$pin" >> $(@D)/route/lost_access.txt; \
 	done; exit 1
+endif
 
 # fill, final database, netlist and GDS
 FINAL_DB := $(BUILD)/final/$(TOP).odb

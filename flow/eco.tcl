@@ -10,6 +10,13 @@ set block [ord::get_db_block]
 set top [$block getName]
 set start_time [clock seconds]
 set allow_congestion [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)}]
+set edits all
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  set edits $::env(ECO_EDITS)
+}
+if {$edits ni {all swap}} {
+  utl::error FLW 94 "ECO_EDITS is all or swap, not $edits"
+}
 
 # constraints
 # scan_en is left free, as in the tree stage, so that hold is repaired on the shift paths too
@@ -75,11 +82,6 @@ foreach inst [$block getInsts] {
   dict set places $inst [list [$inst getMaster] {*}[$inst getLocation]]
 }
 
-set grt_arguments [list -start_incremental]
-if {$allow_congestion} {
-  lappend grt_arguments -allow_congestion
-}
-global_route {*}$grt_arguments
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL* TIE* TAPCELL* FILLER* DECAP*}
 
 # SLVT swap on the failing paths
@@ -122,6 +124,31 @@ for {set round 0} {$round < 4 && $slvt_room > 0} {incr round} {
   if {$swapped == 0} break
 }
 lappend figures "after the SLVT swap ([join $slvt_rounds {; }]): [slack_figures]"
+
+proc write_report {summary} {
+  global report_dir start_time slvt_rounds slew_before figures
+  set handle [open $report_dir/eco.txt w]
+  puts $handle [format "runtime %.1f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
+  puts $handle "SLVT swap: [join $slvt_rounds {; }]"
+  puts $handle $summary
+  puts $handle "slew limit misses at the loaded corners: $slew_before before, [sta::max_slew_violation_count] after"
+  puts $handle [join $figures \n]
+  close $handle
+}
+
+# with ECO_EDITS=swap the stage ends after the swap, which changes no wire, and its database goes to the final
+# stage without a new route
+if {$edits eq "swap"} {
+  write_db $output_db
+  write_report "SLVT swap only: no cell added or moved, no net routed again"
+  exit
+}
+
+set grt_arguments [list -start_incremental]
+if {$allow_congestion} {
+  lappend grt_arguments -allow_congestion
+}
+global_route {*}$grt_arguments
 
 # slew and load
 # r21's routed scan enable and scan chain nets broke the slew limit at 532 pins; here they are read on their
@@ -212,10 +239,4 @@ if {$allow_congestion} {
 global_route {*}$grt_arguments
 write_db $output_db
 
-set handle [open $report_dir/eco.txt w]
-puts $handle [format "runtime %.1f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
-puts $handle "SLVT swap: [join $slvt_rounds {; }]"
-puts $handle $summary
-puts $handle "slew limit misses at the loaded corners: $slew_before before, [sta::max_slew_violation_count] after"
-puts $handle [join $figures \n]
-close $handle
+write_report $summary
