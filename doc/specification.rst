@@ -750,7 +750,9 @@ Where a pin next to kept wires has no access point left (DRT-1231), its net
 also loses its wires and the route is run again. The stage is off by
 default, since the route after its edits has not yet completed on the full
 design (r23). `ECO_EDITS=swap` limits it to the SLVT swap, whose database
-goes to the final stage without a new route.
+goes to the final stage without a new route. The swaps are then made on the
+routed database in a session of their own (`flow/eco_swap.tcl`), because the
+extraction rewrites the wires' encoding in the session that runs it.
 
 A stage has 909 ps: 30 ps of uncertainty, about 40 ps of OCV, up to 80 ps of
 skew on cross-die paths and 80 ps of flop overhead leave about 680 ps of logic

@@ -103,6 +103,7 @@ foreach inst [$block getInsts] {
 }
 set slvt_room [expr {int($cells * $slvt_share_limit / 100.0) - $slvt_cells}]
 set slvt_rounds {}
+set swaps {}
 for {set round 0} {$round < 4 && $slvt_room > 0} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   set swapped 0
@@ -116,6 +117,7 @@ for {set round 0} {$round < 4 && $slvt_room > 0} {incr round} {
       set twin [$db findMaster ${base}_ASAP7_75t_SL]
       if {$twin eq "NULL"} continue
       $db_inst swapMaster $twin
+      lappend swaps [list [$db_inst getName] [$twin getName]]
       incr swapped
       incr slvt_room -1
     }
@@ -136,10 +138,15 @@ proc write_report {summary} {
   close $handle
 }
 
-# with ECO_EDITS=swap the stage ends after the swap, which changes no wire, and its database goes to the final
-# stage without a new route
+# with ECO_EDITS=swap the stage ends after the swap, which changes no wire. The extraction has rewritten the wires'
+# encoding here, which the GDS stream then joins with warnings, so the swaps are listed and flow/eco_swap.tcl makes
+# them on the routed database in a session of its own
 if {$edits eq "swap"} {
-  write_db $output_db
+  set handle [open $::env(SWAP_LIST) w]
+  foreach swap $swaps {
+    puts $handle $swap
+  }
+  close $handle
   write_report "SLVT swap only: no cell added or moved, no net routed again"
   exit
 }
