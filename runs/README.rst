@@ -31,7 +31,7 @@ r19  ee7dc3c  GDS            -198.9    -163.1    -44.3    5,424     53,283   17,
 r20  3c063fd  detail round   -123.3    -37.7     -13.1    2,577     286      17,630 um2  west pins, router rounds
 r21  688e686  GDS            -160.2    -167.1    -27.0    2,577     286      17,630 um2  third sign-off, on r20's layout
 r22  eef85b3  detail round   -99.4     -29.6     -15.9    3,190     317      17,630 um2  tree balance at global route
-r23  28b51ab  ECO edits      -140.6    -60.2     -8.6     --        --       17,630 um2  ECO on the routed database
+r23  72ea6f7  GDS            -140.6    -60.3     -17.8    3,190     318      17,630 um2  ECO on the routed database
 ===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
@@ -55,8 +55,8 @@ run43's final layout (r20), the overflow of its global route and the sign-off
 router check's violation count.
 r22 gives run52's timing at global route after the slew repair and the
 clock balance there, and the router's violations after 15 rounds.
-r23 gives the ECO stage's setup and hold on run52's extracted wires after
-its edits (hold at FF), before the detailed route that follows them.
+r23 gives the sign-off command's setup and hold (at FF) on run56, run52's
+routed layout with the ECO stage's SLVT swap, whose wires are r22's.
 
 r04, r07 and every run from r09 on are placed with setup repair, the others
 without. From r07 on, repair may swap cells to SLVT. r09 gives its figures at

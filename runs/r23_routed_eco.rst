@@ -76,8 +76,67 @@ another master. A third run under the debugger was started to catch where
 the router stops; its result is not part of this record.
 
 Since the route after the ECO has not completed, `make final` starts from
-the detailed route's database unless `ECO=1` is given, and the sign-off
-figures of the present layout stay those of r22.
+the detailed route's database unless `ECO=1` is given.
 
-Not run: the final stage, the views, `make check_clocks` and the sign-off
-command on an ECO layout.
+One difference from the continuation trial was found afterwards. The ECO
+session writes its database after `extract_parasitics`, and a database
+written that way streamed with KLayout warnings about paths joined at
+short-edged M2 segments, which the final stage's stream check stops on
+(run56 below), while the same wires from the detailed route streamed
+cleanly: the extraction rewrites the wires' encoding. The ECO route started
+from such a database, the trial did not. Whether this is why the router
+stopped was not tested.
+
+SLVT swap alone (run56)
+-----------------------
+
+`ECO_EDITS=swap` (72ea6f7) makes only the swap, which keeps every wire. The
+ECO session lists the 5,855 swaps, and `flow/eco_swap.tcl` makes them on
+the routed database in a session of its own, so that no wire passes through
+the extraction. run56 took run52's routed database this way through `make
+signoff ECO=1 ECO_EDITS=swap`; the extracted figures of the swap are those
+of the table above (setup -140.6 ps and -60.2 ns at SS, hold unchanged).
+
+The swap database streamed cleanly, and the own checks of `make signoff`
+on run56's final layout gave:
+
+==============================  ==============================================
+Check                           run56 (SLVT swap on run52's routed layout)
+==============================  ==============================================
+scan_flush                      pass, all 16 chains flush
+four_state                      pass
+utilization                     pass, 53.01%
+slvt_share                      pass, 12.98% of 139,697 standard cells
+replay_latency                  pass, 7 cycles for banks 0 to 7
+check_clocks                    fail, `clk` 378.7 ps and 131.3 ps at SS,
+                                313.6 ps and 112.0 ps at TT, 38 clock pins
+                                over 60 ps at TT; as r22, since the swap
+                                leaves the tree as it was
+==============================  ==============================================
+
+In that run, `make views` and the first `make check_clocks` failed for a
+reason of the run itself: the sub-make of each own check does not inherit
+the `-o` options that kept run52's stages from being rebuilt in this
+checkout, so it started the detailed route again, and it was stopped. The
+TT session of `flow/views.tcl` and `make check_clocks` with the final
+layout and its SPEF were then run by hand, and gave the figures above.
+
+The sign-off command ran on run56's final layout beside these checks. Its
+timing had reported when this record was written (the other checks were
+still running):
+
+==============================  ===================  ===================
+Sign-off figure                 r22 (run52)          run56 (SLVT swap)
+==============================  ===================  ===================
+Setup WNS at SS, func           -144.5 ps            -140.6 ps
+Failing setup endpoints         3,277                1,486
+Setup TNS at SS, func           -163.5 ns            -60.3 ns
+Outputs at SS                   -11.9 ps, 8          met
+Hold at FF, func                -17.8 ps, 46         -17.8 ps, 46
+Hold at SS, func                -22.9 ps             -22.9 ps
+Pins over the slew limit, SS    155                  156
+==============================  ===================  ===================
+
+The worst setup path is now `u_park_unit.link_write_bank[1]` into station
+3's link queue; the hold and slew misses are those of r22, since the swap
+adds no buffer.

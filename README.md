@@ -25,7 +25,7 @@ ran 15 rounds; r13 and r19 were the first two.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | sign-off on extracted parasitics: -144.5 ps (3,277 of 54,802 endpoints, -163.5 ns), from `park3_beat[317]` into ingress 3's stream decode; outputs -11.9 ps (8 endpoints, `replay0_beat`). At global route in the same run -99.4 ps. r21: -160.2 ps | r22, eef85b3 (run52) | open |
+| Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | sign-off on extracted parasitics: -140.6 ps (1,486 of 54,802 endpoints, -60.3 ns) with the ECO stage's SLVT swap on r22's routed layout (`ECO=1 ECO_EDITS=swap`), from the park unit's link write bank into station 3's link queue; outputs met. Without the swap (r22): -144.5 ps, 3,277 endpoints, -163.5 ns, outputs -11.9 ps | r23, 72ea6f7 (run56); r22, eef85b3 | open |
 | Hold at FF and SS | 10 ps uncertainty | sign-off: -17.8 ps at FF (46 endpoints in `func`, 44 in `shift`), -22.9 ps at SS (1 endpoint, from `scan_in[7]`), -5.9 ps at TT. r21: -23.8 ps at FF | r22, eef85b3 | open |
 | Shift mode at 100 MHz | 10 ns | setup met at every corner at sign-off; hold -25.0 ps at SS (from `scan_in[7]`) and -17.8 ps at FF | r22, eef85b3 | open (hold) |
 | Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, 71edc38 | met |
@@ -33,7 +33,7 @@ ran 15 rounds; r13 and r19 were the first two.
 | Replay latency | 7 cycles from grant, every bank | 7 cycles for banks 0 to 7 on both ports (`make replay_latency`, RTL), and asserted in every bench run | r21, 688e686 | met in simulation |
 | Planned size | 100,000 cells | 106,440 cells at STREAMS = 32 (25,116 flops) | r17, f21d73d | met (limit 1.5 times) |
 | Utilization | 53% | 53.01% by `make utilization` (17,630 um2 of scan-inserted cells over 33,260 um2 of free core) | r21, 688e686 | met |
-| SLVT share | at most 25% | 8.77% of the final layout's 139,575 standard cells | r21, 688e686 | met |
+| SLVT share | at most 25% | 12.98% of 139,697 standard cells with the ECO swap (r23); 8.77% in r21 | r23, 72ea6f7 | met |
 | Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | on the final layout's SPEF (derates in): `clk` 378.7 ps and 131.3 ps at SS, 313.6 ps and 112.0 ps at TT, 280.2 ps and 101.6 ps at FF; `axil_clk` 329.1 ps and 49.4 ps at SS; 38 clock pins over 60 ps of slew at TT; every port register within the port skew. r21: `clk` 428.8 ps and 177.3 ps at SS | r22, eef85b3 | open |
 | Routing on M1 to M7 | no overflow, no violation | global route: 3,190 overflow (M2 947, M4 1,027, M6 1,172) after two rounds and the incremental routes of the clock balance; detailed route: 317 violations after 15 router rounds, 318 by the sign-off router check, no open net. r21: 2,577 and 286 | r22, eef85b3 (run52) | open |
 | Static IR drop | 3% per rail | VDD 1.74% (12.1 mV), VSS 1.77% (12.4 mV) by the sign-off command's ir check, with the specification's SRAM powers | r21, 688e686 | met |
