@@ -121,9 +121,14 @@ checkout, so it started the detailed route again, and it was stopped. The
 TT session of `flow/views.tcl` and `make check_clocks` with the final
 layout and its SPEF were then run by hand, and gave the figures above.
 
-The sign-off command ran on run56's final layout beside these checks. Its
-timing had reported when this record was written (the other checks were
-still running):
+The sign-off command ran on run56's final layout beside these checks (98
+minutes) and gave SIGNOFF OPEN with 21 checks passed and none failed;
+routing (318 violations), drc (M4.S.1 and M4.S.2), lvs (44 shorts), slack,
+clocks (38 clock pins over 60 ps at TT) and electrical stay open. equiv and
+rtl passed inside this whole run, where in r22's whole run on the same
+wires, with a detailed route and the ECO stage running beside it, equiv
+failed and rtl stayed open. runs/signoff.csv holds this run's figures; the
+stages up to the detailed route were run52's and were not rebuilt.
 
 ==============================  ===================  ===================
 Sign-off figure                 r22 (run52)          run56 (SLVT swap)

@@ -39,7 +39,7 @@ ran 15 rounds; r13 and r19 were the first two.
 | Static IR drop | 3% per rail | VDD 1.74% (12.1 mV), VSS 1.77% (12.4 mV) by the sign-off command's ir check, with the specification's SRAM powers | r21, 688e686 | met |
 | Layout | routed GDS, M1 to M7 | GDS of 574,032 instances streamed with the platform's layer map, macros as empty black boxes; hand-off LEF, SPEF, Liberty at TT, SS and FF, netlist and constraints by `make views` | r21, 688e686 | built, not clean |
 | Reset | no control output unknown after reset | `make four_state` passes on the RTL | r21, 688e686 | met |
-| Sign-off | SIGNOFF PASS | the command alone on run52's final layout: SIGNOFF FAIL, 19 checks passed. Failed: equiv (passes alone on the same database, 267 s). Open: rtl (passes alone, 799 s), routing (318 violations), drc (2 judged rules, M4 spacing), lvs (44 shorts), slack, clocks (38 clock pins over the slew limit), electrical (155 slew misses at SS). The last whole `make signoff`, r21 (688e686), gave SIGNOFF FAIL with 20 checks passed | r22, eef85b3 | open |
+| Sign-off | SIGNOFF PASS | `make signoff ECO=1 ECO_EDITS=swap` on r22's routed layout (stages to the detailed route reused): SIGNOFF OPEN, 21 checks passed, none failed. Open: routing (318 violations), drc (2 judged rules, M4 spacing), lvs (44 shorts), slack, clocks (38 clock pins over the slew limit at TT), electrical (156 slew misses at SS). equiv and rtl passed here; in r22's run they did not, and each passed alone | r23, 72ea6f7 (run56) | open |
 | Coverage | 90% of lines and branches | 100% and 100% | `make test`, 71edc38 | met |
 | Mutants | the sign-off command's bar | 28 of 30, 19 of 20 in control logic; survivors listed below | `make test`, 71edc38 | met |
 | Scan chains | 16, flushed at 100 MHz | all 16 chains flush at 100 MHz on the final layout (`make scan_flush`) | r21, 688e686 | met |
