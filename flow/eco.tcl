@@ -1,15 +1,13 @@
 read_db $::env(INPUT_DB)
 source flow/platform.tcl
 
-set output_db $::env(OUTPUT_DB)
 set report_dir $::env(REPORT_DIR)
-file mkdir $report_dir [file dirname $output_db]
+file mkdir $report_dir
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set top [$block getName]
 set start_time [clock seconds]
-set allow_congestion [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)}]
 set edits all
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   set edits $::env(ECO_EDITS)
@@ -76,10 +74,22 @@ proc slack_figures {} {
 set figures [list "routed: [slack_figures]"]
 set slew_before [sta::max_slew_violation_count]
 
-# cells before the changes
+# cells, nets and connections before the changes, by name, since a removed object's handle can be reused
 set places [dict create]
+set pins_before [dict create]
 foreach inst [$block getInsts] {
-  dict set places $inst [list [$inst getMaster] {*}[$inst getLocation]]
+  set name [$inst getName]
+  dict set places $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set pins_before [list $name [[$iterm getMTerm] getName]] [$net getName]
+    }
+  }
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL* TIE* TAPCELL* FILLER* DECAP*}
@@ -138,24 +148,77 @@ proc write_report {summary} {
   close $handle
 }
 
-# with ECO_EDITS=swap the stage ends after the swap, which changes no wire. The extraction has rewritten the wires'
-# encoding here, which the GDS stream then joins with warnings, so the swaps are listed and flow/eco_swap.tcl makes
-# them on the routed database in a session of its own
-if {$edits eq "swap"} {
-  set handle [open $::env(SWAP_LIST) w]
-  foreach swap $swaps {
-    puts $handle $swap
+# edit list
+# the extraction has rewritten the wires' encoding in this session, which the GDS stream then joins with warnings,
+# and the route after such a database stopped twice (r23). So no database is written here: the changes are listed,
+# and flow/eco_apply.tcl makes them on the routed database in a session of its own.
+proc write_edits {reroute_nets} {
+  global block places pins_before nets_before
+  set handle [open $::env(EDIT_LIST) w]
+  set current [dict create]
+  foreach inst [$block getInsts] {
+    dict set current [$inst getName] $inst
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getName]]} {
+      puts $handle [list net [$net getName]]
+    }
+  }
+  foreach name [dict keys $places] {
+    if {![dict exists $current $name]} {
+      puts $handle [list remove_inst $name]
+    }
+  }
+  dict for {name inst} $current {
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    if {![dict exists $places $name]} {
+      puts $handle [list inst $name $master $x $y $orient]
+    } else {
+      lassign [dict get $places $name] old_master old_x old_y old_orient
+      if {$master ne $old_master} {
+        puts $handle [list master $name $master]
+      }
+      if {[list $x $y $orient] ne [list $old_x $old_y $old_orient]} {
+        puts $handle [list place $name $x $y $orient]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+      set key [list $name [[$iterm getMTerm] getName]]
+      set old_net [expr {[dict exists $pins_before $key] ? [dict get $pins_before $key] : ""}]
+      set new_net [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {$new_net eq $old_net} continue
+      if {$new_net eq ""} {
+        puts $handle [list disconnect {*}$key]
+      } else {
+        puts $handle [list connect {*}$key $new_net]
+      }
+    }
+  }
+  set now [dict create]
+  foreach net [$block getNets] {
+    dict set now [$net getName] 1
+  }
+  foreach name [dict keys $nets_before] {
+    if {![dict exists $now $name]} {
+      puts $handle [list remove_net $name]
+    }
+  }
+  foreach net $reroute_nets {
+    puts $handle [list reroute [$net getName]]
   }
   close $handle
+}
+
+# with ECO_EDITS=swap the stage ends after the swap, which changes no wire
+if {$edits eq "swap"} {
+  write_edits {}
   write_report "SLVT swap only: no cell added or moved, no net routed again"
   exit
 }
-
-set grt_arguments [list -start_incremental]
-if {$allow_congestion} {
-  lappend grt_arguments -allow_congestion
-}
-global_route {*}$grt_arguments
 
 # slew and load
 # r21's routed scan enable and scan chain nets broke the slew limit at 532 pins; here they are read on their
@@ -172,15 +235,42 @@ if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
 }
 lappend figures "after the hold repair: [slack_figures]"
 
+# hold misses that the repair leaves (RSZ-0064)
+# each gets a delay cell in front of its register pin, where the pin's setup slack has room for it
+set delay_cells 0
+if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
+  set delay_master [get_lib_cells */HB2xp67_ASAP7_75t_R]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] < 60} continue
+    set db_iterm [sta::sta_to_db_pin $pin]
+    if {$db_iterm eq "NULL"} continue
+    lassign [$db_iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$db_iterm getInst] getLocation] x y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [lindex $delay_master 0] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_net_$delay_cells
+    incr delay_cells
+  }
+}
+lappend figures "after $delay_cells delay cells on the hold misses left: [slack_figures]"
+
 # only the new and resized cells are legalized: every other placed cell, the clock tree's too, is locked meanwhile,
 # since with them free the legalizer moved 7,474 cells for 748 new ones and 15,659 nets lost their wires (run53)
 proc base_name {master} {
   return [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}]
 }
+proc base_master_name {master_name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $inst]
-      && [base_name [lindex [dict get $places $inst] 0]] eq [base_name [$inst getMaster]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+      && [base_master_name [lindex [dict get $places $name] 0]] eq [base_name [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -202,13 +292,14 @@ set added 0
 set moved 0
 set resized 0
 foreach inst [$block getInsts] {
-  if {![dict exists $places $inst]} {
+  set name [$inst getName]
+  if {![dict exists $places $name]} {
     incr added
   } else {
-    lassign [dict get $places $inst] master x y
+    lassign [dict get $places $name] master x y
     if {[list $x $y] ne [$inst getLocation]} {
       incr moved
-    } elseif {$master eq [$inst getMaster] || [base_name $master] eq [base_name [$inst getMaster]]} {
+    } elseif {[base_master_name $master] eq [base_name [$inst getMaster]]} {
       continue
     } else {
       incr resized
@@ -226,24 +317,8 @@ foreach net $violation_nets {
   dict set changed_nets $net 1
 }
 
-foreach net [dict keys $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 set summary "$added cells added, $moved moved, $resized of another size; [llength $violation_nets] nets of the router's violations;\
   [dict size $changed_nets] nets to route again"
 utl::info FLW 92 $summary
-
-# the incremental route counts the routed wires into its grid, which the spine and bank 1's row overflow, and with
-# the default 50 rounds of congestion removal it had not ended after 30 minutes (run53); the detailed route
-# resolves what two rounds leave
-set grt_arguments [list -end_incremental -congestion_iterations 2]
-if {$allow_congestion} {
-  lappend grt_arguments -allow_congestion
-}
-global_route {*}$grt_arguments
-write_db $output_db
-
+write_edits [dict keys $changed_nets]
 write_report $summary
