@@ -237,7 +237,7 @@ $(BUILD)/eco/inputs.sha1: flow/eco.tcl flow/eco_apply.tcl flow/net_names.tcl flo
 
 # the ECO session lists its changes, and a session of its own makes them on the routed database
 $(ECO_EDIT_DB): $(BUILD)/eco/inputs.sha1
-	INPUT_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) ROUTE_VIOLATIONS=$(BUILD)/route/drc.rpt REPORT_DIR=$(@D) \
+	INPUT_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) ROUTE_VIOLATIONS=$(BUILD)/route/drc.rpt REPORT_DIR=$(@D) CORNERS="SS FF TT" \
 	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS) \
 	  EDIT_LIST=$(@D)/edits.txt $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$@ EDIT_LIST=$(@D)/edits.txt VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" \
@@ -395,6 +395,8 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RUN := signoff run signoff/$(TOP).toml -j 4 --record
 # views runs ahead of check_clocks, which reads the SPEF that views extracts from the final layout
 OWN_CHECKS := scan_flush four_state views check_clocks utilization slvt_share replay_latency
+# make passes no -o option to a sub-make, so a run that keeps earlier stages with -o gives them here again
+OWN_CHECK_FLAGS ?=
 
 signoff: final
 	@mkdir -p $(SIGNOFF_DIR)
@@ -402,7 +404,7 @@ signoff: final
 	@failed=0; \
 	$(SIGNOFF_RUN) > $(SIGNOFF_DIR)/run.log 2>&1 & signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_FLUSH_DB=$(FINAL_DB) CLOCK_CHECK_DB=$(FINAL_DB) CLOCK_SPEF=$(VIEW_DIR)/$(TOP).spef UTILIZATION_FINAL_DB=$(FINAL_DB) SLVT_DB=$(FINAL_DB) \
+	  $(MAKE) --no-print-directory $(OWN_CHECK_FLAGS) $$check SCAN_FLUSH_DB=$(FINAL_DB) CLOCK_CHECK_DB=$(FINAL_DB) CLOCK_SPEF=$(VIEW_DIR)/$(TOP).spef UTILIZATION_FINAL_DB=$(FINAL_DB) SLVT_DB=$(FINAL_DB) \
 	    > $(SIGNOFF_DIR)/$$check.log 2>&1; status=$$?; \
 	  line=$$(grep -E "^$$check (PASS|FAIL):" $(SIGNOFF_DIR)/$$check.log | tail -1); \
 	  if [ $$status -eq 0 ] && ! grep -q -E "^$$check FAIL" $(SIGNOFF_DIR)/$$check.log; then \

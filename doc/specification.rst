@@ -737,22 +737,30 @@ with every fractional-drive cell.
 
 The routed database can then go through an ECO stage before fill
 (`flow/eco.tcl`, `make eco`, and `ECO=1` for the final stage to start from
-it). Parasitics are extracted from the routed wires and read at
-SS and FF. Every RVT or LVT logic cell on the worst path to a failing setup
+it). Parasitics are extracted from the routed wires and read at SS, FF and
+TT. Every RVT or LVT logic cell on the worst path to a failing setup
 endpoint is swapped to SLVT, in up to four rounds and up to 20% SLVT cells;
 an SLVT cell has the footprint and pin shapes of its twin, so no wire
-changes. Slew and load, and then hold at SS and FF with a 10 ps margin, are
-repaired on the extracted parasitics. The new cells are legalized with every
-other cell locked. The nets of new and resized cells, and those that the
-router's violation report names, lose their wires, and the detailed route
-routes them again and repairs around them.
-Where a pin next to kept wires has no access point left (DRT-1231), its net
-also loses its wires and the route is run again. The stage is off by
-default, since the route after its edits has not yet completed on the full
-design (r23). `ECO_EDITS=swap` limits it to the SLVT swap, whose database
-goes to the final stage without a new route. The swaps are then made on the
-routed database in a session of their own (`flow/eco_swap.tcl`), because the
-extraction rewrites the wires' encoding in the session that runs it.
+changes. The driver of every clock pin over 57 ps at TT is sized one step
+up its family, in up to three rounds, against the 60 ps limit of sign-off.
+Slew and load, and then hold at every loaded corner with a 10 ps margin, are
+repaired on the extracted parasitics, and an endpoint that hold repair
+leaves gets an HB2xp67 delay cell in front of its pin where its setup slack
+is at least 60 ps, in up to three rounds. The new cells are legalized with
+every other cell locked.
+
+The extraction rewrites the wires' encoding in the session that runs it,
+and the detailed route after a database written there stopped twice in its
+first round (r23). The ECO session therefore writes no database: it lists
+its changes (new nets and cells with their places, other masters, pin
+connections), and `flow/eco_apply.tcl` makes them on the untouched routed
+database in a session of its own. There the nets of new and resized cells,
+the nets whose pins changed, and those that the router's violation report
+names lose their wires, the incremental global route routes them, and the
+detailed route then routes them and repairs around them. Where a pin next to
+kept wires has no access point left (DRT-1231), its net also loses its
+wires and the route is run again. `ECO_EDITS=swap` limits the stage to the
+SLVT swap, whose database goes to the final stage without a new route.
 
 A stage has 909 ps: 30 ps of uncertainty, about 40 ps of OCV, up to 80 ps of
 skew on cross-die paths and 80 ps of flop overhead leave about 680 ps of logic

@@ -47,7 +47,7 @@ if {[info exists ::env(ROUTE_VIOLATIONS)] && $::env(ROUTE_VIOLATIONS) ne ""} {
 
 # routed parasitics
 # the nets are named apart from the instances first, since a SPEF node of a net named like an instance reads as that
-# instance's pin. The platform has one set of extraction rules, read at both corners.
+# instance's pin. The platform has one set of extraction rules, read at every loaded corner.
 source flow/net_names.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -220,6 +220,59 @@ if {$edits eq "swap"} {
   exit
 }
 
+# clock pin slew at TT
+# the tree's own balance slowed some leaf and gate drivers, and 38 clock pins of r22's final layout were over the
+# 60 ps limit at TT. The driver of each clock pin over 57 ps at TT is sized one step up its family, in up to three
+# rounds; this moves its sinks a few ps earlier.
+set clock_ladders {
+  {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+set clock_slew_limit 57.0
+set clock_resized 0
+
+# a pin's slew property is the worst over the loaded corners, so the vertex is read for the one corner
+proc slew_at {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach transition {rise fall} {
+    set worst [expr {max($worst, [$vertex slew_scenes_string $transition [list [sta::find_scene $corner]] max 0 3])}]
+  }
+  return $worst
+}
+
+if {"TT" in $corners} {
+  set clock_pins [all_registers -clock_pins]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"]] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend clock_pins $pin
+    }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach pin $clock_pins {
+      if {[slew_at $pin TT] <= $clock_slew_limit} continue
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [sta::sta_to_db_inst [$driver instance]] 1
+      }
+    }
+    set resized 0
+    foreach inst [dict keys $drivers] {
+      if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavor]} continue
+      foreach ladder $clock_ladders {
+        set step [lsearch -exact $ladder $size]
+        if {$step >= 0 && $step < [llength $ladder] - 1} {
+          $inst swapMaster [$db findMaster [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavor]
+          incr resized
+        }
+      }
+    }
+    incr clock_resized $resized
+    if {$resized == 0} break
+  }
+}
+lappend figures "after $clock_resized clock drivers sized up for the slew at TT: [slack_figures]"
+
 # slew and load
 # r21's routed scan enable and scan chain nets broke the slew limit at 532 pins; here they are read on their
 # extracted wires
@@ -236,24 +289,30 @@ if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
 lappend figures "after the hold repair: [slack_figures]"
 
 # hold misses that the repair leaves (RSZ-0064)
-# each gets a delay cell in front of its register pin, where the pin's setup slack has room for it
+# each gets a delay cell in front of its register pin, where the pin's setup slack has room for it, in up to three
+# rounds, since one cell gives about 25 ps at SS
 set delay_cells 0
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
-  set delay_master [get_lib_cells */HB2xp67_ASAP7_75t_R]
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin slack_max] < 60} continue
-    set db_iterm [sta::sta_to_db_pin $pin]
-    if {$db_iterm eq "NULL"} continue
-    lassign [$db_iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$db_iterm getInst] getLocation] x y
+  set delay_master [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < 3} {incr round} {
+    set inserted 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin slack_max] < 60} continue
+      set db_iterm [sta::sta_to_db_pin $pin]
+      if {$db_iterm eq "NULL"} continue
+      lassign [$db_iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$db_iterm getInst] getLocation] x y
+      }
+      insert_buffer -buffer_cell $delay_master -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_net_$delay_cells
+      incr delay_cells
+      incr inserted
     }
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell [lindex $delay_master 0] -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_net_$delay_cells
-    incr delay_cells
+    if {$inserted == 0} break
   }
 }
 lappend figures "after $delay_cells delay cells on the hold misses left: [slack_figures]"
