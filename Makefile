@@ -223,8 +223,8 @@ ECO_EDITS ?= all
 ECO_EDIT_DB := $(BUILD)/eco/$(TOP).edit.odb
 ECO_DB := $(if $(filter swap,$(ECO_EDITS)),$(ECO_EDIT_DB),$(BUILD)/eco/$(TOP).odb)
 ECO_DRT_END_ITERATION ?= 24
-# ECO=1 puts the stage between the detailed route and the final stage. It is off by default, because the route
-# after it has twice stopped without a message about 53 minutes into its first round (r23)
+# ECO=1 puts the stage between the detailed route and the final stage. It is off by default until a final layout
+# from it has been through sign-off; its route now runs past the first round (r24), where r23's stopped
 ECO ?= 0
 FINAL_INPUT_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 

@@ -760,7 +760,9 @@ names lose their wires, the incremental global route routes them, and the
 detailed route then routes them and repairs around them. Where a pin next to
 kept wires has no access point left (DRT-1231), its net also loses its
 wires and the route is run again. `ECO_EDITS=swap` limits the stage to the
-SLVT swap, whose database goes to the final stage without a new route.
+SLVT swap, whose database goes to the final stage without a new route. The
+stage is off by default until a final layout made from it has been through
+sign-off (r24).
 
 A stage has 909 ps: 30 ps of uncertainty, about 40 ps of OCV, up to 80 ps of
 skew on cross-die paths and 80 ps of flop overhead leave about 680 ps of logic

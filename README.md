@@ -26,7 +26,7 @@ ran 15 rounds; r13 and r19 were the first two.
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
 | Core clock, setup at SS in `func` | 909 ps, 5% OCV, 30 ps uncertainty | sign-off on extracted parasitics: -140.6 ps (1,486 of 54,802 endpoints, -60.3 ns) with the ECO stage's SLVT swap on r22's routed layout (`ECO=1 ECO_EDITS=swap`), from the park unit's link write bank into station 3's link queue; outputs met. Without the swap (r22): -144.5 ps, 3,277 endpoints, -163.5 ns, outputs -11.9 ps | r23, 72ea6f7 (run56); r22, eef85b3 | open |
-| Hold at FF and SS | 10 ps uncertainty | sign-off: -17.8 ps at FF (46 endpoints in `func`, 44 in `shift`), -22.9 ps at SS (1 endpoint, from `scan_in[7]`), -5.9 ps at TT. r21: -23.8 ps at FF | r22, eef85b3 | open |
+| Hold at FF and SS | 10 ps uncertainty | sign-off: -17.8 ps at FF (46 endpoints in `func`, 44 in `shift`), -22.9 ps at SS (1 endpoint, from `scan_in[7]`), -5.9 ps at TT. r21: -23.8 ps at FF. The ECO session on r22's routed layout reads +4.2 ps at FF and +16.0 ps at SS after its 765 hold cells, with the new nets estimated; its route had not ended (r24) | r22, eef85b3; r24, 928ae26 (run57) | open |
 | Shift mode at 100 MHz | 10 ns | setup met at every corner at sign-off; hold -25.0 ps at SS (from `scan_in[7]`) and -17.8 ps at FF | r22, eef85b3 | open (hold) |
 | Park rate | 4 beats a cycle | 4.000 over 400 cycles, 32 streams | bench `workload`, 71edc38 | met |
 | Replay rate | 2 beats a cycle | 2.000 over 400 cycles | bench `workload`, 71edc38 | met |
@@ -60,13 +60,16 @@ ran 15 rounds; r13 and r19 were the first two.
     make check_clocks # insertion delay, skew and clock pin slew at SS, TT and FF
     make grt          # global route
     make route        # detailed route from the global route's database and guides
-    make eco          # on the routed database: SLVT swap, slew and hold repair on extracted
-                      # parasitics, and the detailed route continued from the routed wires;
-                      # ECO=1 makes the final stage start from it (off by default, see r23), and
+    make eco          # on the routed database: SLVT swap, clock pin slew at TT, slew and hold
+                      # repair on extracted parasitics, the edits made on the untouched routed
+                      # database, and the detailed route continued from its wires; ECO=1 makes
+                      # the final stage start from it (off by default, see r24), and
                       # ECO_EDITS=swap limits it to the SLVT swap, which needs no new route
     make final        # fill, final database, netlist and GDS
     make views        # hand-off views: LEF, SPEF, Liberty at TT, SS and FF, netlist, GDS, constraints
-    make signoff      # every stage, the sign-off command, the own checks below and the views
+    make signoff      # every stage, the sign-off command, the own checks below and the views;
+                      # a run that keeps earlier stages with -o gives the same options to the
+                      # own checks in OWN_CHECK_FLAGS, since make passes no -o to a sub-make
     make utilization slvt_share replay_latency   # own target checks
 
 `build/` holds every result; a stage reruns when the content of its inputs
