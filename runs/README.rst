@@ -32,7 +32,7 @@ r20  3c063fd  detail round   -123.3    -37.7     -13.1    2,577     286      17,
 r21  688e686  GDS            -160.2    -167.1    -27.0    2,577     286      17,630 um2  third sign-off, on r20's layout
 r22  eef85b3  detail round   -99.4     -29.6     -15.9    3,190     317      17,630 um2  tree balance at global route
 r23  72ea6f7  GDS            -140.6    -60.3     -17.8    3,190     318      17,630 um2  ECO on the routed database
-r24  928ae26  ECO round 16   -140.6    -62.1     +4.2     3,190     507      17,630 um2  full ECO on the untouched routed database
+r24  928ae26  ECO round 17   -140.6    -62.1     +4.2     3,190     392      17,630 um2  full ECO on the untouched routed database
 ===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
@@ -60,7 +60,7 @@ r23 gives the sign-off command's setup and hold (at FF) on run56, run52's
 routed layout with the ECO stage's SLVT swap, whose wires are r22's.
 r24 gives the ECO session's figures on run52's extracted parasitics (hold
 is the worst of SS, FF and TT, with the new cells' nets estimated), r22's
-global route, and the router's violations after 16 of the 24 rounds of the
+global route, and the router's violations after 17 of the 24 rounds of the
 route after the ECO, which had not ended when the record was written.
 
 r04, r07 and every run from r09 on are placed with setup repair, the others

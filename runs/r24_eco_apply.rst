@@ -80,20 +80,23 @@ Round  Violations  Round  Violations
 6      5,725       14     765
 7      4,349       15     553
 8      3,623       16     507
+                   17     392
 =====  ==========  =====  ==========
 
-Rounds 3 to 10 took about 5 minutes each and the later ones 10 to 15, on
-fewer busy threads. The continuation trial of r23, which routed 203 nets
+Rounds 3 to 10 took about 5 minutes each and the later ones 10 to 20, with
+fewer threads busy. The continuation trial of r23, which routed 203 nets
 again with no other change, had reached 321 violations by its twelfth round;
 here 1,063 nets lost their wires and 797 new cells are spread over the die.
 
 Not done
 --------
 
-When this record was written the route was still running, at 507
-violations after 16 of its 24 rounds, so the ECO's final layout has been
-neither written nor signed off. The figures of the ECO session above rest
-on the resizer's estimate for the new nets; whether the hold and clock pin
-slew misses of r22 close on the final layout is for the sign-off of that
-layout. `make final` keeps starting from the detailed route unless `ECO=1`
+When this record was written the route was still running, at 392
+violations after 17 of its 24 rounds, 3.7 hours after its third attempt
+started, so the ECO's final layout has been neither written nor signed off.
+At this pace the route after the ECO takes longer than run52's whole
+detailed route (139.5 minutes for 15 rounds). The figures of the ECO session
+above rest on the resizer's estimate for the new nets; whether the hold and
+clock pin slew misses of r22 close on the final layout is for the sign-off
+of that layout. `make final` keeps starting from the detailed route unless `ECO=1`
 is given.
