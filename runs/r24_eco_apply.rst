@@ -98,5 +98,5 @@ At this pace the route after the ECO takes longer than run52's whole
 detailed route (139.5 minutes for 15 rounds). The figures of the ECO session
 above rest on the resizer's estimate for the new nets; whether the hold and
 clock pin slew misses of r22 close on the final layout is for the sign-off
-of that layout. `make final` keeps starting from the detailed route unless `ECO=1`
-is given.
+of that layout. `make final` keeps starting from the detailed route unless
+`ECO=1` is given.

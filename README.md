@@ -106,6 +106,9 @@ routed layout (378.7 ps and 131.3 ps at SS in r22, station 1 latest), the
 global-route overflow (3,190 in r22, the park beat and read data crossing
 the spine and bank 1's row) and the detailed route's violations, the clock
 pin slew at TT, and every sign-off check listed in `signoff/pending`. The
+full ECO stage (r24) now makes its edits on the untouched routed database,
+and its session meets hold at every corner on the estimate; its route had
+not ended after 17 rounds, and its final layout is not yet signed off. The
 equiv and rtl checks pass when run alone on r22's layout and fail inside the
 whole run; they stand in `signoff/pending` as faults of the command, and in
 their place the same checks were run alone on the final layout
