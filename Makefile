@@ -215,14 +215,16 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha1
 
 # ECO on the routed database
 # an SLVT swap on the failing setup paths, slew and hold repair on the extracted wires, and the wires of the router's
-# leftover violations taken off; the detailed route then routes what lost its wires and repairs from the rest. The
+# leftover violations taken off. With ECO_ROUTE=full every net then loses its wires and the detailed route starts
+# over from the guides; with ECO_ROUTE=changed it routes only what lost its wires and repairs from the rest. That
 # router stops with DRT-1231 where a pin beside kept wires has no access point left, so that pin's net also loses its
 # wires and the route is run again, up to five times.
 # ECO_EDITS=swap makes only the SLVT swap, which keeps every wire, and its database needs no new route
 ECO_EDITS ?= all
+ECO_ROUTE ?= full
 ECO_EDIT_DB := $(BUILD)/eco/$(TOP).edit.odb
 ECO_DB := $(if $(filter swap,$(ECO_EDITS)),$(ECO_EDIT_DB),$(BUILD)/eco/$(TOP).odb)
-ECO_DRT_END_ITERATION ?= 24
+ECO_DRT_END_ITERATION ?= $(if $(filter full,$(ECO_ROUTE)),$(DRT_END_ITERATION),24)
 # ECO=1 puts the stage between the detailed route and the final stage. It is off by default until a final layout
 # from it has been through sign-off; its route now runs past the first round (r24), where r23's stopped
 ECO ?= 0
@@ -233,14 +235,14 @@ FINAL_INPUT_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 eco: $(ECO_DB)
 
 $(BUILD)/eco/inputs.sha1: flow/eco.tcl flow/eco_apply.tcl flow/net_names.tcl flow/platform.tcl $(ROUTE_DB) $(FUNC_SDC) FORCE
-	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS))
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS) ECO_ROUTE=$(ECO_ROUTE))
 
 # the ECO session lists its changes, and a session of its own makes them on the routed database
 $(ECO_EDIT_DB): $(BUILD)/eco/inputs.sha1
 	INPUT_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) ROUTE_VIOLATIONS=$(BUILD)/route/drc.rpt REPORT_DIR=$(@D) CORNERS="SS FF TT" \
 	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS) \
 	  EDIT_LIST=$(@D)/edits.txt $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
-	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$@ EDIT_LIST=$(@D)/edits.txt VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" \
+	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$@ EDIT_LIST=$(@D)/edits.txt VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" ECO_ROUTE=$(ECO_ROUTE) \
 	  ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(OPENROAD) -log $(@D)/eco_apply.log flow/eco_apply.tcl
 
 ifneq ($(ECO_EDITS),swap)

@@ -756,10 +756,14 @@ its changes (new nets and cells with their places, other masters, pin
 connections), and `flow/eco_apply.tcl` makes them on the untouched routed
 database in a session of its own. There the nets of new and resized cells,
 the nets whose pins changed, and those that the router's violation report
-names lose their wires, the incremental global route routes them, and the
-detailed route then routes them and repairs around them. Where a pin next to
-kept wires has no access point left (DRT-1231), its net also loses its
-wires and the route is run again. `ECO_EDITS=swap` limits the stage to the
+names lose their wires and the incremental global route routes them. With
+`ECO_ROUTE=full` (the default) every net then loses its wires and the
+detailed route starts over from the guides, with the rounds of the route
+stage. Routing only the changed nets and repairing around them
+(`ECO_ROUTE=changed`) had reached 392 violations after 17 rounds and five
+hours in r24, against about two and a half hours for a full route; there a
+pin next to kept wires that has no access point left (DRT-1231) makes its
+net lose its wires too, and the route is run again. `ECO_EDITS=swap` limits the stage to the
 SLVT swap, whose database goes to the final stage without a new route. The
 stage is off by default until a final layout made from it has been through
 sign-off (r24).

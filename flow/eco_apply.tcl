@@ -143,4 +143,20 @@ if {[dict size $reroute] > 0} {
   global_route {*}$grt_arguments
 }
 
+# the detailed route then starts over from the guides. Routing only what changed took longer than a full route
+# here, since the changed nets lie in the congested spine and channels (r24: 392 violations after 17 rounds and
+# five hours, where a full route ends in about two and a half)
+if {[dict size $reroute] > 0 && $::env(ECO_ROUTE) eq "full"} {
+  set removed_wires 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed_wires
+    }
+  }
+  utl::info FLW 100 "$removed_wires nets lost their wires for a full detailed route"
+}
+
 write_db $::env(OUTPUT_DB)

@@ -62,9 +62,10 @@ ran 15 rounds; r13 and r19 were the first two.
     make route        # detailed route from the global route's database and guides
     make eco          # on the routed database: SLVT swap, clock pin slew at TT, slew and hold
                       # repair on extracted parasitics, the edits made on the untouched routed
-                      # database, and the detailed route continued from its wires; ECO=1 makes
-                      # the final stage start from it (off by default, see r24), and
-                      # ECO_EDITS=swap limits it to the SLVT swap, which needs no new route
+                      # database, and a full detailed route from the guides (ECO_ROUTE=changed
+                      # routes only the changed nets); ECO=1 makes the final stage start from
+                      # it (off by default, see r24), and ECO_EDITS=swap limits it to the SLVT
+                      # swap, which needs no new route
     make final        # fill, final database, netlist and GDS
     make views        # hand-off views: LEF, SPEF, Liberty at TT, SS and FF, netlist, GDS, constraints
     make signoff      # every stage, the sign-off command, the own checks below and the views;
