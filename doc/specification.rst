@@ -531,20 +531,17 @@ head_take               1        (in) the head parks in this cycle
 ready_allow             1        (in) no beat will be held in the next cycle
 ======================  =======  ======================================================
 
-Park unit (A1 register, valid in A2) to every station. Station b takes bit
-b of each port's byte of `park_write_select` and `link_write_select` as its
-`park_write_hit` and `link_write_hit`, so that no bank compare follows the
-wires to the far stations. `park_write_select` is a register of the A1
-stage, and `link_write_select` is decoded from `link_write_valid` and
-`link_write_bank` at the park unit:
+Park unit (A1 register, valid in A2) to every station:
 
 ======================  ========  ==============================================
 Signal                  Bits      Meaning
 ======================  ========  ==============================================
-park_write_select       4 x 8     the port writes its beat into that bank
+park_write_valid        4         one per port
+park_write_bank         4 x 3
 park_write_index        4 x 8
 park_write_beat         4 x 320
-link_write_select       4 x 8     the port chains behind an entry of that bank
+link_write_valid        4
+link_write_bank         4 x 3     bank of the entry that is chained behind
 link_write_index        4 x 8     index of that entry
 link_write_next         4 x 11    the new entry
 ======================  ========  ==============================================

@@ -4,10 +4,12 @@ module fre_bank_station #(
   input           clk,
   input           reset,
   input           scan_en,
-  input  [3:0]    park_write_hit,
+  input  [3:0]    park_write_valid,
+  input  [11:0]   park_write_bank,
   input  [31:0]   park_write_index,
   input  [1279:0] park_write_beat,
-  input  [3:0]    link_write_hit,
+  input  [3:0]    link_write_valid,
+  input  [11:0]   link_write_bank,
   input  [31:0]   link_write_index,
   input  [43:0]   link_write_next,
   input  [1:0]    grant_valid,
@@ -62,7 +64,7 @@ module fre_bank_station #(
     write_select_index = 8'd0;
     write_select_beat = 320'd0;
     for (port = 0; port < 4; port = port + 1) begin
-      write_hit[port] = park_write_hit[port];
+      write_hit[port] = park_write_valid[port] & (park_write_bank[port*3 +: 3] == BANK_NUMBER);
       write_select_index = write_select_index | ({8{write_hit[port]}} & park_write_index[port*8 +: 8]);
       write_select_beat = write_select_beat | ({320{write_hit[port]}} & park_write_beat[port*320 +: 320]);
     end
@@ -163,7 +165,7 @@ module fre_bank_station #(
   always @(*) begin
     queue_count_next = queue_count - {3'd0, queue_send};
     for (link_port = 0; link_port < 4; link_port = link_port + 1) begin
-      link_push[link_port] = link_write_hit[link_port];
+      link_push[link_port] = link_write_valid[link_port] & (link_write_bank[link_port*3 +: 3] == BANK_NUMBER);
       push_position[link_port] = queue_count_next;
       queue_count_next = queue_count_next + {3'd0, link_push[link_port]};
     end

@@ -33,8 +33,6 @@ module fre_park_unit (
   output reg [31:0] link_write_index,
   output reg [43:0] link_write_next,
   output reg [3:0] link_write_tail,
-  output reg [31:0] park_write_select,
-  output [31:0] link_write_select,
 
   output reg [3:0] park_transfer,
   output reg stall_found,
@@ -400,28 +398,15 @@ module fre_park_unit (
       link_write_tail <= 4'd0;
       bank_taken <= 8'd0;
       link_pending_bank <= 32'd0;
-      park_write_select <= 32'd0;
     end else begin
       park_write_valid <= take;
       link_write_valid <= take & link_needed;
       link_write_tail <= take & chain_tail;
       bank_taken <= bank_picked;
-      for (p = 0; p < 4; p = p + 1) begin
+      for (p = 0; p < 4; p = p + 1)
         link_pending_bank[p*8 +: 8] <= {8{take[p] && link_needed[p]}} & link_bank_select[p];
-        park_write_select[p*8 +: 8] <= {8{take[p]}} & port_bank_select[p];
-      end
     end
   end
-
-  // the stations take their writes from one-hot selects, so that no bank compare follows the long wires. The link
-  // select is decoded from the encoded register, because link_pending_bank also feeds the link room check of the
-  // park decision, and its load toward the stations cost that path 70 ps after the tree (r26).
-  genvar gl;
-  generate
-    for (gl = 0; gl < 4; gl = gl + 1) begin : g_link_select
-      assign link_write_select[gl*8 +: 8] = {8{link_write_valid[gl]}} & (8'd1 << link_write_bank[gl*3 +: 3]);
-    end
-  endgenerate
 
   always @(posedge clk) begin : a1_fields
     integer p;
@@ -698,8 +683,6 @@ module fre_park_unit (
       assert (bank_taken == bank_written);
       for (p = 0; p < 4; p = p + 1)
         assert (link_pending_bank[p*8 +: 8] == ({8{link_write_valid[p]}} & (8'd1 << link_write_bank[p*3 +: 3])));
-      for (p = 0; p < 4; p = p + 1)
-        assert (park_write_select[p*8 +: 8] == ({8{park_write_valid[p]}} & (8'd1 << park_write_bank[p*3 +: 3])));
       assert ($onehot(pick_count));
       assert (pick_count[$countones(take)]);
       for (b = 0; b < 8; b = b + 1) begin
