@@ -33,6 +33,8 @@ r21  688e686  GDS            -160.2    -167.1    -27.0    2,577     286      17,
 r22  eef85b3  detail round   -99.4     -29.6     -15.9    3,190     317      17,630 um2  tree balance at global route
 r23  72ea6f7  GDS            -140.6    -60.3     -17.8    3,190     318      17,630 um2  ECO on the routed database
 r24  928ae26  ECO round 17   -140.6    -62.1     +4.2     3,190     392      17,630 um2  full ECO on the untouched routed database
+r25  b1fc47f  GDS            -245.4    -74.0     +1.7     3,190     520      17,630 um2  full ECO, full route, fourth sign-off
+r26  1a9a827  global route   -174.5    -93.1     -1.9     3,071     --       17,667 um2  one-hot station selects, reverted
 ===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
@@ -62,6 +64,10 @@ r24 gives the ECO session's figures on run52's extracted parasitics (hold
 is the worst of SS, FF and TT, with the new cells' nets estimated), r22's
 global route, and the router's violations after 17 of the 24 rounds of the
 route after the ECO, which had not ended when the record was written.
+r25 gives the sign-off command's setup and hold (at FF) on run59's final
+layout, r22's global route and the sign-off router check's violation count.
+r26 gives run61's timing at global route; its netlist was the patch of
+1a9a827 on b1fc47f.
 
 r04, r07 and every run from r09 on are placed with setup repair, the others
 without. From r07 on, repair may swap cells to SLVT. r09 gives its figures at
