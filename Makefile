@@ -225,8 +225,8 @@ ECO_ROUTE ?= full
 ECO_EDIT_DB := $(BUILD)/eco/$(TOP).edit.odb
 ECO_DB := $(if $(filter swap,$(ECO_EDITS)),$(ECO_EDIT_DB),$(BUILD)/eco/$(TOP).odb)
 ECO_DRT_END_ITERATION ?= $(if $(filter full,$(ECO_ROUTE)),$(DRT_END_ITERATION),24)
-# ECO=1 puts the stage between the detailed route and the final stage. It is off by default until a final layout
-# from it has been through sign-off; its route now runs past the first round (r24), where r23's stopped
+# ECO=1 puts the stage between the detailed route and the final stage. It is off by default: its sign-off run (r25)
+# met hold everywhere but lost 105 ps of setup to a delay cell that the legalizer had moved away from its pin
 ECO ?= 0
 FINAL_INPUT_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 
@@ -240,7 +240,7 @@ $(BUILD)/eco/inputs.sha1: flow/eco.tcl flow/eco_apply.tcl flow/net_names.tcl flo
 # the ECO session lists its changes, and a session of its own makes them on the routed database
 $(ECO_EDIT_DB): $(BUILD)/eco/inputs.sha1
 	INPUT_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) ROUTE_VIOLATIONS=$(BUILD)/route/drc.rpt REPORT_DIR=$(@D) CORNERS="SS FF TT" \
-	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS) \
+	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS) ECO_ROUTE=$(ECO_ROUTE) \
 	  EDIT_LIST=$(@D)/edits.txt $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$@ EDIT_LIST=$(@D)/edits.txt VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" ECO_ROUTE=$(ECO_ROUTE) \
 	  ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(OPENROAD) -log $(@D)/eco_apply.log flow/eco_apply.tcl

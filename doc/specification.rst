@@ -747,7 +747,8 @@ Slew and load, and then hold at every loaded corner with a 10 ps margin, are
 repaired on the extracted parasitics, and an endpoint that hold repair
 leaves gets an HB2xp67 delay cell in front of its pin where its setup slack
 is at least 60 ps, in up to three rounds. The new cells are legalized with
-every other cell locked.
+the clock tree's buffers and gates locked, and with every other cell locked
+too when only the changed nets are routed again.
 
 The extraction rewrites the wires' encoding in the session that runs it,
 and the detailed route after a database written there stopped twice in its

@@ -318,7 +318,11 @@ if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
 lappend figures "after $delay_cells delay cells on the hold misses left: [slack_figures]"
 
 # only the new and resized cells are legalized: every other placed cell, the clock tree's too, is locked meanwhile,
-# since with them free the legalizer moved 7,474 cells for 748 new ones and 15,659 nets lost their wires (run53)
+# since with them free the legalizer moved 7,474 cells for 748 new ones and 15,659 nets lost their wires (run53).
+# A full route (ECO_ROUTE=full) routes every net again anyway, so there only the tree's buffers and gates stay
+# locked. With all locked, 331 of r25's 797 new cells moved more than 5 um (up to 22.9 um) to free sites, and one
+# such delay cell cost a park input 105 ps of setup; with the logic free none moved more than 4.5 um.
+set move_logic [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"}]
 proc base_name {master} {
   return [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}]
 }
@@ -328,6 +332,7 @@ proc base_master_name {master_name} {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$move_logic && ![string match clock_* $name] && ![string match ICG* [[$inst getMaster] getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
       && [base_master_name [lindex [dict get $places $name] 0]] eq [base_name [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED

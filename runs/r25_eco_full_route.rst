@@ -101,12 +101,26 @@ The 43 clock drivers that the ECO sized up took 32 of the 38 clock pins
 under the slew limit; the full route of the clock nets moved the tree's
 latest sink (now in station 5) 4.6 ps later.
 
+Trial: legalization with the logic free
+---------------------------------------
+
+The ECO session was run twice more on run52's routed database, with a
+report of how far the legalizer moved the 797 new cells. With every old
+cell locked, as in run59, they moved 4,826 um in all, up to 22.9 um, and
+331 of them more than 5 um. With only the clock tree's buffers and gates
+locked, they moved 768 um in all and at most 4.5 um, and 8,194 old cells
+moved to make room. A full route routes every net again, so those moves
+cost no wires, and the ECO now legalizes that way when `ECO_ROUTE=full`.
+The session's slack figures were the same after both legalizations,
+because the new nets were not estimated again after the move; neither
+layout has been routed.
+
 What follows
 ------------
 
-The ECO stays off by default. Before it is used again its delay cells
-need a place next to the pin they serve, with a bound on the legalizer's
-move, and the session must time their nets again after the move. The
+The ECO stays off by default until a route and sign-off after the new
+legalization show setup back at r23's figure with hold met. The session
+should also time the new nets again after the legalization. The
 route after the ECO is now a full route, about an hour longer than the route
 stage's on this layout.
 
