@@ -109,7 +109,10 @@ detailed route's violations, and every sign-off check listed in
 `signoff/pending`. The full ECO stage (r25) meets hold at every corner and
 takes the clock pins at TT from 38 to 6 over the limit, but after
 legalization one of its delay cells stood 15 um from the park input it
-delays, and setup fell to -245.4 ps; it stays off by default (`ECO ?= 0`). The route after it is now a
+delays, and setup fell to -245.4 ps; it stays off by default (`ECO ?= 0`).
+Under a full route the ECO now legalizes with only the clock tree locked, so
+that its new cells move at most 4.5 um (r25's trial); that layout has not
+been routed. The route after it is now a
 full route from the guides, which ended in 197 minutes where the incremental
 route of r24 had not ended after five hours. The one-hot station selects of
 r26 removed their path group at the tree stage but made the global route
