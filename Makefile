@@ -235,7 +235,7 @@ FINAL_INPUT_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 eco: $(ECO_DB)
 
 $(BUILD)/eco/inputs.sha1: flow/eco.tcl flow/eco_apply.tcl flow/net_names.tcl flow/platform.tcl $(ROUTE_DB) $(FUNC_SDC) FORCE
-	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS) ECO_ROUTE=$(ECO_ROUTE))
+	$(call stamp,VT_FLAVORS=$(LAYOUT_VT_FLAVORS) ALLOW_CONGESTION=$(ALLOW_CONGESTION) REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS) ECO_ROUTE=$(ECO_ROUTE) GRT_ITERATIONS=$(GRT_ITERATIONS))
 
 # the ECO session lists its changes, and a session of its own makes them on the routed database
 $(ECO_EDIT_DB): $(BUILD)/eco/inputs.sha1
@@ -243,7 +243,8 @@ $(ECO_EDIT_DB): $(BUILD)/eco/inputs.sha1
 	  VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" REPAIR_HOLD=$(REPAIR_HOLD) ECO_EDITS=$(ECO_EDITS) ECO_ROUTE=$(ECO_ROUTE) \
 	  EDIT_LIST=$(@D)/edits.txt $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$@ EDIT_LIST=$(@D)/edits.txt VT_FLAVORS="$(LAYOUT_VT_FLAVORS)" ECO_ROUTE=$(ECO_ROUTE) \
-	  ALLOW_CONGESTION=$(ALLOW_CONGESTION) $(OPENROAD) -log $(@D)/eco_apply.log flow/eco_apply.tcl
+	  ALLOW_CONGESTION=$(ALLOW_CONGESTION) GRT_ITERATIONS=$(GRT_ITERATIONS) $(OPENROAD) -log $(@D)/eco_apply.log \
+	  flow/eco_apply.tcl
 
 ifneq ($(ECO_EDITS),swap)
 $(BUILD)/eco/route_inputs.sha1: flow/detailed_route.tcl flow/platform.tcl $(ECO_EDIT_DB) FORCE

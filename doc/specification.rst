@@ -758,9 +758,11 @@ connections), and `flow/eco_apply.tcl` makes them on the untouched routed
 database in a session of its own. There the nets of new and resized cells,
 the nets whose pins changed, and those that the router's violation report
 names lose their wires and the incremental global route routes them. With
-`ECO_ROUTE=full` (the default) every net then loses its wires and the
-detailed route starts over from the guides, with the rounds of the route
-stage. Routing only the changed nets and repairing around them
+`ECO_ROUTE=full` (the default) every signal net loses its wires instead, the
+design is routed globally again after pin access, as in the global route
+stage (`GRT_ITERATIONS` rounds), and the detailed route starts over from
+those guides, with the rounds of the route stage; the incremental global
+route of r27's 16,376 changed nets had not ended after 70 minutes. Routing only the changed nets and repairing around them
 (`ECO_ROUTE=changed`) had reached 392 violations after 17 rounds and five
 hours in r24, against about two and a half hours for a full route; there a
 pin next to kept wires that has no access point left (DRT-1231) makes its

@@ -37,12 +37,14 @@ foreach edit $edits {
   }
 }
 
-# the incremental route starts before the first change, so that it sees which nets lose their wires
+# the incremental route starts before the first change, so that it sees which nets lose their wires; a full route
+# (ECO_ROUTE=full) has a global route of its own after the changes instead
+set full_route [expr {$::env(ECO_ROUTE) eq "full"}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.15
-if {[dict size $reroute] > 0} {
+if {[dict size $reroute] > 0 && !$full_route} {
   set grt_arguments [list -start_incremental]
   if {$allow_congestion} {
     lappend grt_arguments -allow_congestion
@@ -120,22 +122,21 @@ if {$violations > 0} {
 }
 
 # nets that changed, and those of the router's violations, lose their wires and are routed again
-set removed_wires 0
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed_wires
-  }
-}
-utl::info FLW 99 "$removed_wires nets lost their wires and are routed again"
-
 # the incremental route counts the routed wires into its grid, which the spine and bank 1's row overflow, and with
 # the default 50 rounds of congestion removal it had not ended after 30 minutes (run53); the detailed route
 # resolves what two rounds leave
-if {[dict size $reroute] > 0} {
+if {[dict size $reroute] > 0 && !$full_route} {
+  set removed_wires 0
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed_wires
+    }
+  }
+  utl::info FLW 99 "$removed_wires nets lost their wires and are routed again"
   set grt_arguments [list -end_incremental -congestion_iterations 2]
   if {$allow_congestion} {
     lappend grt_arguments -allow_congestion
@@ -143,10 +144,13 @@ if {[dict size $reroute] > 0} {
   global_route {*}$grt_arguments
 }
 
-# the detailed route then starts over from the guides. Routing only what changed took longer than a full route
-# here, since the changed nets lie in the congested spine and channels (r24: 392 violations after 17 rounds and
-# five hours, where a full route ends in about two and a half)
-if {[dict size $reroute] > 0 && $::env(ECO_ROUTE) eq "full"} {
+# with ECO_ROUTE=full every signal net loses its wires and the design is routed globally again, as in the global
+# route stage, and the detailed route then starts over from those guides. Routing only what changed took longer
+# than a full route here, since the changed nets lie in the congested spine and channels (r24: 392 violations after
+# 17 rounds and five hours, where a full route ends in about two and a half). The incremental global route of
+# r27's 16,376 changed nets, the cells' moves under the new legalization among them, had not ended after 70
+# minutes on one thread, where the global route stage's pin access and route take about 30.
+if {[dict size $reroute] > 0 && $full_route} {
   set removed_wires 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -156,7 +160,16 @@ if {[dict size $reroute] > 0 && $::env(ECO_ROUTE) eq "full"} {
       incr removed_wires
     }
   }
-  utl::info FLW 100 "$removed_wires nets lost their wires for a full detailed route"
+  utl::info FLW 100 "$removed_wires nets lost their wires for a full global and detailed route"
+  pin_access
+  set grt_arguments {}
+  if {$allow_congestion} {
+    lappend grt_arguments -allow_congestion
+  }
+  if {[info exists ::env(GRT_ITERATIONS)] && $::env(GRT_ITERATIONS) ne ""} {
+    lappend grt_arguments -congestion_iterations $::env(GRT_ITERATIONS)
+  }
+  global_route {*}$grt_arguments
 }
 
 write_db $::env(OUTPUT_DB)

@@ -62,7 +62,7 @@ ran 15 rounds; r13 and r19 were the first two.
     make route        # detailed route from the global route's database and guides
     make eco          # on the routed database: SLVT swap, clock pin slew at TT, slew and hold
                       # repair on extracted parasitics, the edits made on the untouched routed
-                      # database, and a full detailed route from the guides (ECO_ROUTE=changed
+                      # database, and a full global and detailed route (ECO_ROUTE=changed
                       # routes only the changed nets); ECO=1 makes the final stage start from
                       # it (off by default, see r24), and ECO_EDITS=swap limits it to the SLVT
                       # swap, which needs no new route
