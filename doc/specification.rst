@@ -608,8 +608,12 @@ left to the buses. Legalization and the later stages ignore it. The skid
 and head beat registers of the four park ports are set before global
 placement in four slots a row from 2 um off the west edge, on the rows of
 their bits' pins, so that the copies of their clock gates stay beside the
-pins; left free, placement drew them toward the stations. The run records
-give the congestion and timing figures of each choice.
+pins; left free, placement drew them toward the stations. Each park beat's
+port buffer is the delay cell HB4xp67 rather than a BUFx2: the beat's hold
+check counts from the early arrival of a mean register clock while its
+registers take the late one, about 77 ps at SS, and the tree stage's hold
+repair had filled the first 12 um of the band with 1,683 delay cells (r28).
+The run records give the congestion and timing figures of each choice.
 
 The die is derived in the floorplan script from the synthesized cell area,
 with every flop counted at its scan twin's area. The core height comes first,

@@ -20,6 +20,31 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL* TIE* TAPCELL* FILL
 # port buffers and ties
 # synthesis leaves one tie cell for all constant inputs, so each load gets a tie of its own beside it
 buffer_ports
+
+# park beat port buffers
+# each park beat's port buffer becomes the delay cell HB4xp67. The beat input's hold check counts from the early
+# arrival of a mean register clock and its registers take the late one, which asked about 77 ps at SS of every beat
+# bit: the tree stage's hold repair gave each bit one or two HB4xp67 beside its BUFx2 port buffer, 1,683 delay cells
+# in the first 12 um of the west band, which the band's 80 to 100% cell density and r25's router violations there
+# could not afford. The beat's setup has over 100 ps to spare after them. park*_valid keeps its BUFx2, since it starts
+# the same-cycle park decision.
+set beat_buffer [$db findMaster HB4xp67_ASAP7_75t_R]
+set beat_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {park[0-3]_beat*} [string map {\\ {}} [$bterm getName]]]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match BUFx2_ASAP7_75t_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 111 "[$bterm getName] does not drive a single BUFx2 port buffer"
+  }
+  [[lindex $loads 0] getInst] swapMaster $beat_buffer
+  incr beat_buffers
+}
+if {$beat_buffers != 4 * 320} {
+  utl::error FLW 112 "$beat_buffers park beat port buffers, not [expr {4 * 320}]"
+}
+utl::info FLW 113 "$beat_buffers park beat port buffers made HB4xp67"
+
 foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
   lassign [split $tie /] tie_cell tie_pin
   set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
