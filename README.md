@@ -116,7 +116,11 @@ been routed. The route after it is now a
 full route from the guides, which ended in 197 minutes where the incremental
 route of r24 had not ended after five hours. The one-hot station selects of
 r26 removed their path group at the tree stage but made the global route
-worse, and were reverted. The equiv and rtl checks fail inside the whole run
+worse, and were reverted. The park beat port buffers are now HB4xp67
+delay cells (r28), which take most of the beat inputs' hold delay: at the
+tree stage hold repair needed 5,187 cells instead of 6,455, and at global
+route the first 20 um of the west band had no overflow left and setup read
+-77.2 ps against r22's -99.4 ps; that placement has not been routed. The equiv and rtl checks fail inside the whole run
 on the launch registers behind the stations' gate copies and stand in
 `signoff/pending` as faults of the command; in their place the same checks
 are run alone on the final layout (`signoff run signoff/ridgeback_fre.toml
