@@ -363,7 +363,10 @@ proc add_feed {region x y} {
 # the root buffer stands at the clock pin and drives one wire north to the spine buffer in the middle of the die,
 # which feeds two buffers for each quadrant on the spine, 8 um off its middle line. Of these, one drives the nearer
 # half of the quadrant's regions and the other the farther half, since one buffer for all of them reached the far
-# corner with 110 ps edges.
+# corner with 110 ps edges. The far buffer stands halfway from the quadrant's point to the middle of its loads:
+# on the spine it left the north-west corner's clusters the latest of the tree, 306 to 349 ps with every driver at
+# its largest size where every other branch stayed under 323 ps, and they set the target. Halfway took the target
+# from 339.2 to 318.6 ps on run64's placement; a third or two thirds of the way gave within 2.3 ps of that (r29).
 set trunk_nets [list [$root_net getName]]
 set quadrant_inputs {}
 dict for {quadrant entries} $quadrants {
@@ -395,9 +398,16 @@ dict for {quadrant entries} $quadrants {
   foreach reach {near far} group [list [lrange $inputs 0 $near-1] [lrange $inputs $near end]] {
     if {[llength $group] == 0} continue
     set name clock_quadrant_${side}_${half}_$reach
-    set buffer [add_cell BUFx24_ASAP7_75t_SL $name $x $y]
+    set buffer_x $x
+    set buffer_y $y
+    if {$reach eq "far"} {
+      lassign [centroid $group] group_x group_y
+      set buffer_x [expr {($x + $group_x) / 2}]
+      set buffer_y [expr {($y + $group_y) / 2}]
+    }
+    set buffer [add_cell BUFx24_ASAP7_75t_SL $name $buffer_x $buffer_y]
     drive $buffer [add_net $name] $group
-    lappend quadrant_inputs [list $x $y [$buffer findITerm A]]
+    lappend quadrant_inputs [list $buffer_x $buffer_y [$buffer findITerm A]]
     lappend trunk_nets $name
   }
 }
