@@ -400,15 +400,18 @@ The clock tree is built by the project's own script rather than the stock tree
 builder, which puts the macro clock pins on a tree of their own and left the
 `axil_clk` registers about 850 ps behind their `clk` neighbours. The root
 buffer stands at the clock pin and drives one trunk wire north to a spine
-buffer in the middle of the die, which feeds two buffers for each quadrant on
-the spine, one for the nearer and one for the farther half of the quadrant's
-regions. The trunk nets are routed on M5 and M6 at three times the minimum
-width, since the deck bars an even multiple of it there, and at double
-spacing. Below the quadrants, region buffers drive up to six mid buffers
-within 50 um, and mid buffers up to eight leaves within 40 um. A leaf is a
-buffer for a cluster of about 20 registers of one clock edge within 25 um, a
-buffer beside each macro's clock pins, or a copy of a clock gate, since every
-gate is copied once for each cluster of its registers and placed among them.
+buffer in the middle of the die, which feeds two buffers for each quadrant,
+one on the spine for the nearer half of the quadrant's regions and one halfway
+from there to the middle of the farther half, which it drives; on the spine
+the far half of the north-west quadrant set the tree's target alone, 26 ps
+above every other branch (r29). The trunk nets are routed on M5 and M6 at
+three times the minimum width, since the deck bars an even multiple of it
+there, and at double spacing. Below the quadrants, region buffers drive up to
+six mid buffers within 50 um, and mid buffers up to eight leaves within 40 um.
+A leaf is a buffer for a cluster of about 20 registers of one clock edge
+within 25 um, a buffer beside each macro's clock pins, or a copy of a clock
+gate, since every gate is copied once for each cluster of its registers and
+placed among them.
 
 Every buffer passes a falling edge later than a rising one, by about 20 ps at
 SS from the clock pin to a mid output (r18). The leaves of the falling-edge

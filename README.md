@@ -120,7 +120,11 @@ worse, and were reverted. The park beat port buffers are now HB4xp67
 delay cells (r28), which take most of the beat inputs' hold delay: at the
 tree stage hold repair needed 5,187 cells instead of 6,455, and at global
 route the first 20 um of the west band had no overflow left and setup read
--77.2 ps against r22's -99.4 ps; that placement has not been routed. The equiv and rtl checks fail inside the whole run
+-77.2 ps against r22's -99.4 ps; that placement has not been routed. Each
+quadrant's far clock buffer now stands halfway to its loads (r29), which
+took the tree's target from 339.2 to 318.6 ps at the tree stage and its
+balanced clusters about 11 ps earlier at global route, with setup there at
+-81.3 ps (station 1's next-pointer paths); not routed either. The equiv and rtl checks fail inside the whole run
 on the launch registers behind the stations' gate copies and stand in
 `signoff/pending` as faults of the command; in their place the same checks
 are run alone on the final layout (`signoff run signoff/ridgeback_fre.toml
