@@ -1,0 +1,62 @@
+r27: the full ECO with the logic free while its cells are legalized
+===================================================================
+
+r25 lost 105 ps of setup to an ECO delay cell that the legalizer had set
+15 um from the pin it delays, with every placed cell locked. b5fc71d leaves
+only the clock tree locked when the route after the ECO is a full one
+(`ECO_ROUTE=full`), and d83878e routes such an ECO globally from scratch.
+
+run63 took run52's build (r22's layout) through the ECO on d83878e
+(`make eco ECO=1 DRT_THREADS=12 DRT_END_ITERATION=14` with run52's
+settings) and then through `make signoff ECO=1` with the stages up to the
+ECO kept.
+
+ECO
+---
+
+The ECO session made r25's edits (4,845, 560, 253 and 197 SLVT swaps in
+four rounds, 43 clock drivers up, 797 new cells for slew and hold), and its
+legalizer moved 8,194 placed cells with the new ones (r25: 15), so 17,206
+nets were to be routed again (r25: 1,860). Its figures on run52's extracted
+parasitics are r25's: setup -140.6 ps at SS, hold +16.0 ps at SS, +4.2 ps at
+FF and +13.2 ps at TT after the repair, with the new cells' nets estimated.
+
+The first `flow/eco_apply.tcl` of run63 (b5fc71d) routed those nets with the
+incremental global route; it had not ended after 70 minutes on one thread
+and was stopped. d83878e takes the wires off every signal net instead and
+routes the design globally again after pin access, as the global route
+stage does (two rounds): that took 18.5 minutes on 12 threads, and the
+global router dropped the trunk's rule on 5 of its 11 nets (GRT-0273). The
+edit list was applied again by hand with d83878e's `flow/eco_apply.tcl` and
+the Makefile's arguments, and `make eco` then ran the detailed route with
+the ECO session's stamp kept.
+
+Route
+-----
+
+The detailed route took 153.2 minutes on 12 threads by the router's own
+count with its pin access (DRT-0267; r25: 187.5, run52: 131.5 on 14):
+
+=====  ===========  ===========  ===========  =====  ===========  ===========  ===========
+Round  run63        run59 (r25)  run52 (r22)  Round  run63        run59 (r25)  run52 (r22)
+=====  ===========  ===========  ===========  =====  ===========  ===========  ===========
+1      132,299      136,932      129,520      9      1,709        2,920        1,602
+2      53,153       56,724       52,999       10     1,329        2,325        1,363
+3      52,716       56,340       50,917       11     878          1,231        785
+4      12,571       14,432       12,413       12     585          898          593
+5      6,250        8,068        6,176        13     424          791          505
+6      4,074        5,434        3,887        14     347          652          343
+7      2,798        4,410        2,647        15     287          523          317
+8      2,218        3,641        2,030
+=====  ===========  ===========  ===========  =====  ===========  ===========  ===========
+
+It ended with 287 violations, the fewest of any route so far (M2 end-of-line
+keep-outs 72, M4 34, M2 shorts 31, M3 spacing 28, M2 end-of-line spacing
+20 and fewer); 213 of them stand at x below 50 um (45 below 25 um, 168
+from 25 to 50 um).
+
+Sign-off
+--------
+
+`make signoff ECO=1` on run63's layout started at the end of the route;
+its figures follow below once the run has ended.
