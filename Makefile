@@ -225,9 +225,11 @@ ECO_ROUTE ?= full
 ECO_EDIT_DB := $(BUILD)/eco/$(TOP).edit.odb
 ECO_DB := $(if $(filter swap,$(ECO_EDITS)),$(ECO_EDIT_DB),$(BUILD)/eco/$(TOP).odb)
 ECO_DRT_END_ITERATION ?= $(if $(filter full,$(ECO_ROUTE)),$(DRT_END_ITERATION),24)
-# ECO=1 puts the stage between the detailed route and the final stage. It is off by default: its sign-off run (r25)
-# met hold everywhere but lost 105 ps of setup to a delay cell that the legalizer had moved away from its pin
-ECO ?= 0
+# ECO=1 (the default) puts the stage between the detailed route and the final stage. Its sign-off run with the logic
+# free at legalization and a fresh global route (r27) read setup -126.2 ps, hold -3.1 ps at FF and 273 router
+# violations, the best layout so far; r25, with every cell locked, had lost 105 ps of setup to a displaced delay
+# cell. ECO=0 sends the routed database to the final stage as it is
+ECO ?= 1
 FINAL_INPUT_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 
 .PHONY: eco

@@ -743,8 +743,8 @@ delay cells HB2xp67 to HB4xp67, which the layout stages otherwise leave out
 with every fractional-drive cell.
 
 The routed database can then go through an ECO stage before fill
-(`flow/eco.tcl`, `make eco`, and `ECO=1` for the final stage to start from
-it). Parasitics are extracted from the routed wires and read at SS, FF and
+(`flow/eco.tcl`, `make eco`; with `ECO=1`, the default, the final stage
+starts from it). Parasitics are extracted from the routed wires and read at SS, FF and
 TT. Every RVT or LVT logic cell on the worst path to a failing setup
 endpoint is swapped to SLVT, in up to four rounds and up to 20% SLVT cells;
 an SLVT cell has the footprint and pin shapes of its twin, so no wire
@@ -757,26 +757,28 @@ is at least 60 ps, in up to three rounds. The new cells are legalized with
 the clock tree's buffers and gates locked, and with every other cell locked
 too when only the changed nets are routed again.
 
-The extraction rewrites the wires' encoding in the session that runs it,
-and the detailed route after a database written there stopped twice in its
-first round (r23). The ECO session therefore writes no database: it lists
-its changes (new nets and cells with their places, other masters, pin
+The extraction rewrites the wires' encoding in the session that runs it, and
+the detailed route after a database written there stopped twice in its first
+round (r23). The ECO session therefore writes no database: it lists its
+changes (new nets and cells with their places, other masters, pin
 connections), and `flow/eco_apply.tcl` makes them on the untouched routed
-database in a session of its own. There the nets of new and resized cells,
-the nets whose pins changed, and those that the router's violation report
-names lose their wires and the incremental global route routes them. With
+database in a session of its own. There the nets of new and resized cells, the
+nets whose pins changed, and those that the router's violation report names
+lose their wires and the incremental global route routes them. With
 `ECO_ROUTE=full` (the default) every signal net loses its wires instead, the
-design is routed globally again after pin access, as in the global route
-stage (`GRT_ITERATIONS` rounds), and the detailed route starts over from
-those guides, with the rounds of the route stage; the incremental global
-route of r27's 16,376 changed nets had not ended after 70 minutes. Routing only the changed nets and repairing around them
-(`ECO_ROUTE=changed`) had reached 392 violations after 17 rounds and five
-hours in r24, against about two and a half hours for a full route; there a
-pin next to kept wires that has no access point left (DRT-1231) makes its
-net lose its wires too, and the route is run again. `ECO_EDITS=swap` limits the stage to the
-SLVT swap, whose database goes to the final stage without a new route. The
-stage is off by default until a final layout made from it has been through
-sign-off (r24).
+design is routed globally again after pin access, as in the global route stage
+(`GRT_ITERATIONS` rounds), and the detailed route starts over from those
+guides, with the rounds of the route stage; the incremental global route of
+r27's 16,376 changed nets had not ended after 70 minutes. Routing only the
+changed nets and repairing around them (`ECO_ROUTE=changed`) had reached 392
+violations after 17 rounds and five hours in r24, against about two and a half
+hours for a full route; there a pin next to kept wires that has no access
+point left (DRT-1231) makes its net lose its wires too, and the route is run
+again. `ECO_EDITS=swap` limits the stage to the SLVT swap, whose database goes
+to the final stage without a new route. The stage is on by default since its
+sign-off run in r27 (setup -126.2 ps, worst hold -3.1 ps, 273 router
+violations, against r23's -140.6 ps, -22.9 ps and 318); `ECO=0` sends the
+routed database to the final stage as it is.
 
 A stage has 909 ps: 30 ps of uncertainty, about 40 ps of OCV, up to 80 ps of
 skew on cross-die paths and 80 ps of flop overhead leave about 680 ps of logic

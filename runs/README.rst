@@ -35,6 +35,7 @@ r23  72ea6f7  GDS            -140.6    -60.3     -17.8    3,190     318      17,
 r24  928ae26  ECO round 17   -140.6    -62.1     +4.2     3,190     392      17,630 um2  full ECO on the untouched routed database
 r25  b1fc47f  GDS            -245.4    -74.0     +1.7     3,190     520      17,630 um2  full ECO, full route, fourth sign-off
 r26  1a9a827  global route   -174.5    -93.1     -1.9     3,071     --       17,667 um2  one-hot station selects, reverted
+r27  d83878e  GDS            -126.2    -82.5     -3.1     3,190     273      17,630 um2  ECO with free legalization, sign-off
 r28  f584900  global route   -77.2     -23.2     -5.3     4,317     --       17,630 um2  delay cells as park beat port buffers
 r29  334ce23  global route   -81.3     -30.6     +7.9     4,467     --       17,630 um2  far quadrant buffers toward their loads
 ===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
@@ -70,6 +71,10 @@ r25 gives the sign-off command's setup and hold (at FF) on run59's final
 layout, r22's global route and the sign-off router check's violation count.
 r26 gives run61's timing at global route; its netlist was the patch of
 1a9a827 on b1fc47f.
+r27 gives the sign-off command's setup and hold (at FF) on run63's final
+layout, r22's global route (the ECO's own global route reported its
+congestion without a figure) and the sign-off router check's violation
+count.
 r28 gives run64's timing at global route; it placed run52's netlist with
 the port buffers of f584900.
 r29 gives run65's timing at global route, run64's placement with the tree

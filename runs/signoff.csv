@@ -6,11 +6,11 @@ ridgeback_fre,core_area_um2,70330.4
 ridgeback_fre,die_area_um2,71502.7
 ridgeback_fre,excepted_endpoints,8
 ridgeback_fre,exceptions,6
-ridgeback_fre,hold_slack_ns,0.001739
+ridgeback_fre,hold_slack_ns,-0.003074
 ridgeback_fre,max_delays_ns,0.909
 ridgeback_fre,period_ns,0.909
-ridgeback_fre,power_mw,231.004
-ridgeback_fre,setup_slack_ns,-0.245438
+ridgeback_fre,power_mw,231.045
+ridgeback_fre,setup_slack_ns,-0.126152
 ridgeback_fre,synth_cells,106114
 ridgeback_fre,timed_endpoints,111194
-ridgeback_fre,wire_length_um,2.30411e+06
+ridgeback_fre,wire_length_um,2.31146e+06
