@@ -37,7 +37,7 @@ r25  b1fc47f  GDS            -245.4    -74.0     +1.7     3,190     520      17,
 r26  1a9a827  global route   -174.5    -93.1     -1.9     3,071     --       17,667 um2  one-hot station selects, reverted
 r27  d83878e  GDS            -126.2    -82.5     -3.1     3,190     273      17,630 um2  ECO with free legalization, sign-off
 r28  f584900  global route   -77.2     -23.2     -5.3     4,317     --       17,630 um2  delay cells as park beat port buffers
-r29  334ce23  global route   -81.3     -30.6     +7.9     4,467     --       17,630 um2  far quadrant buffers toward their loads
+r29  334ce23  detail round   -81.3     -30.6     +7.9     4,467     215      17,630 um2  far quadrant buffers toward their loads
 ===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
@@ -78,7 +78,7 @@ count.
 r28 gives run64's timing at global route; it placed run52's netlist with
 the port buffers of f584900.
 r29 gives run65's timing at global route, run64's placement with the tree
-of 334ce23.
+of 334ce23, and the router's violations after its 15 rounds.
 
 r04, r07 and every run from r09 on are placed with setup repair, the others
 without. From r07 on, repair may swap cells to SLVT. r09 gives its figures at

@@ -109,4 +109,12 @@ other groups moved by 1.1 ns or less: ingress to fault reporter -9.6 to
 to -1.2 ns, park unit to park unit -0.5 to -1.2 ns.
 
 The change landed on the tree's figures, with this setup reading written
-down; run65 has not been routed.
+down.
+
+run65's detailed route (`make route`, 10 threads, 15 rounds, 143.9 minutes
+by the router's count) then ended with 215 violations, the fewest of any
+route so far (run52: 317, r27's route after the ECO: 287), 115 of them at x
+below 50 um (M2 end-of-line keep-outs 45, M2 shorts 34, M3 keep-outs 21, M3
+spacing 17 and fewer). Its rounds: 122,799, 46,802, 45,052, 9,803, 4,551,
+2,628, 2,031, 1,479, 1,074, 888, 573, 335, 259, 240, 215. Neither the ECO
+nor sign-off has been run on it.

@@ -122,8 +122,9 @@ setup read -77.2 ps against r22's -99.4 ps. Each quadrant's far clock
 buffer now stands halfway to its loads (r29), which took the tree's target
 from 339.2 to 318.6 ps at the tree stage and its balanced clusters about
 11 ps earlier at global route, with setup there at -81.3 ps (station 1's
-next-pointer paths). Neither has been through the detailed route and
-sign-off yet. The equiv and rtl checks failed inside the whole run in r22
+next-pointer paths). The detailed route of that layout (run65, both
+changes) ended with 215 violations after 15 rounds, the fewest so far; the
+ECO and sign-off have not been run on it. The equiv and rtl checks failed inside the whole run in r22
 and r25 on the launch registers behind the stations' gate copies, and
 passed there in r23 and r27; they stand in `signoff/pending` as faults of
 the command that come and go. Where they fail, the same checks are run
