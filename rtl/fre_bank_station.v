@@ -1,5 +1,6 @@
 module fre_bank_station #(
-  parameter BANK = 0
+  parameter BANK = 0,
+  parameter LINK_QUEUE_DEPTH = 16
 ) (
   input           clk,
   input           reset,
@@ -23,6 +24,8 @@ module fre_bank_station #(
 );
 
   localparam [2:0] BANK_NUMBER = BANK[2:0];
+  localparam QD = LINK_QUEUE_DEPTH;
+  localparam CW = $clog2(LINK_QUEUE_DEPTH + 1);
 
   integer port;
   integer link_port;
@@ -146,28 +149,28 @@ module fre_bank_station #(
     launch_header <= station_beat[319:256];
 
   // link write queue
-  reg [3:0]  link_push;
-  reg [3:0]  queue_count;
-  reg [63:0] queue_index;
-  reg [87:0] queue_next;
-  reg        queue_pop;
+  reg [3:0]      link_push;
+  reg [CW-1:0]   queue_count;
+  reg [QD*8-1:0] queue_index;
+  reg [QD*11-1:0] queue_next;
+  reg            queue_pop;
 
   // the head write waits while its word is read at the same edge, because the
   // macro gives no defined read data then. it stays visible to the bypass.
   wire queue_hold = station_read & (station_index[7:1] == queue_index[7:1]);
-  wire queue_send = (queue_count != 4'd0) & ~queue_hold;
+  wire queue_send = (queue_count != {CW{1'b0}}) & ~queue_hold;
 
-  reg [3:0]  push_position [0:3];
-  reg [3:0]  queue_count_next;
-  reg [63:0] queue_index_next;
-  reg [87:0] queue_next_next;
+  reg [CW-1:0]    push_position [0:3];
+  reg [CW-1:0]    queue_count_next;
+  reg [QD*8-1:0]  queue_index_next;
+  reg [QD*11-1:0] queue_next_next;
 
   always @(*) begin
-    queue_count_next = queue_count - {3'd0, queue_send};
+    queue_count_next = queue_count - {{(CW-1){1'b0}}, queue_send};
     for (link_port = 0; link_port < 4; link_port = link_port + 1) begin
       link_push[link_port] = link_write_valid[link_port] & (link_write_bank[link_port*3 +: 3] == BANK_NUMBER);
       push_position[link_port] = queue_count_next;
-      queue_count_next = queue_count_next + {3'd0, link_push[link_port]};
+      queue_count_next = queue_count_next + {{(CW-1){1'b0}}, link_push[link_port]};
     end
   end
 
@@ -175,12 +178,12 @@ module fre_bank_station #(
     queue_index_next = queue_index;
     queue_next_next = queue_next;
     if (queue_send) begin
-      queue_index_next = {8'd0, queue_index[63:8]};
-      queue_next_next = {11'd0, queue_next[87:11]};
+      queue_index_next = {8'd0, queue_index[QD*8-1:8]};
+      queue_next_next = {11'd0, queue_next[QD*11-1:11]};
     end
-    for (queue_position = 0; queue_position < 8; queue_position = queue_position + 1) begin
+    for (queue_position = 0; queue_position < QD; queue_position = queue_position + 1) begin
       for (queue_port = 0; queue_port < 4; queue_port = queue_port + 1) begin
-        if (link_push[queue_port] && push_position[queue_port] == queue_position[3:0]) begin
+        if (link_push[queue_port] && push_position[queue_port] == queue_position[CW-1:0]) begin
           queue_index_next[queue_position*8 +: 8] = link_write_index[queue_port*8 +: 8];
           queue_next_next[queue_position*11 +: 11] = link_write_next[queue_port*11 +: 11];
         end
@@ -190,7 +193,7 @@ module fre_bank_station #(
 
   always @(posedge clk) begin
     if (reset) begin
-      queue_count <= 4'd0;
+      queue_count <= {CW{1'b0}};
       queue_pop <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
@@ -204,17 +207,17 @@ module fre_bank_station #(
   end
 
   // link read bypass, newest match
-  reg [7:0]  bypass_match;
-  reg [7:0]  bypass_newest;
-  reg [10:0] bypass_select;
+  reg [QD-1:0] bypass_match;
+  reg [QD-1:0] bypass_newest;
+  reg [10:0]   bypass_select;
 
   always @(*) begin
-    for (match_position = 0; match_position < 8; match_position = match_position + 1)
+    for (match_position = 0; match_position < QD; match_position = match_position + 1)
       bypass_match[match_position] = (match_position < queue_count) && (queue_index[match_position*8 +: 8] == station_index);
     bypass_select = 11'd0;
-    for (match_position = 0; match_position < 8; match_position = match_position + 1) begin
+    for (match_position = 0; match_position < QD; match_position = match_position + 1) begin
       bypass_newest[match_position] = bypass_match[match_position];
-      for (newer = match_position + 1; newer < 8; newer = newer + 1)
+      for (newer = match_position + 1; newer < QD; newer = newer + 1)
         bypass_newest[match_position] = bypass_newest[match_position] & ~bypass_match[newer];
       bypass_select = bypass_select | ({11{bypass_newest[match_position]}} & queue_next[match_position*11 +: 11]);
     end
@@ -321,7 +324,7 @@ module fre_bank_station #(
         else $error("bank station %0d: more than one park write in one cycle", BANK);
       assert (!(grant_hit[0] & grant_hit[1]))
         else $error("bank station %0d: both grant slots on one bank", BANK);
-      assert (queue_count_next <= 4'd8)
+      assert (queue_count_next <= QD)
         else $error("bank station %0d: link write queue overflow", BANK);
       assert (!(link_read_enable & link_write_enable & (link_read_address == link_write_address)))
         else $error("bank station %0d: link word read and written at one edge", BANK);

@@ -1,4 +1,6 @@
-module fre_park_unit (
+module fre_park_unit #(
+  parameter LINK_QUEUE_DEPTH = 16
+) (
   input clk,
   input reset,
   input scan_en,
@@ -112,7 +114,10 @@ module fre_park_unit (
   reg [71:0] free_count;
   reg [2:0] bank_pointer;
   reg [27:0] order_ahead;
-  reg [31:0] link_credit;
+  localparam CW = $clog2(LINK_QUEUE_DEPTH + 1);
+  localparam [CW-1:0] CREDITS = LINK_QUEUE_DEPTH;
+
+  reg [8*CW-1:0] link_credit;
   reg [39:0] link_room_for;
   reg [3:0] held;
 
@@ -444,16 +449,16 @@ module fre_park_unit (
   // link credits
   // the counter takes the link writes from the a1 register, a cycle after their decision, so that the
   // decision does not feed it
-  reg [3:0] credit_next [0:7];
+  reg [CW-1:0] credit_next [0:7];
   reg [39:0] room_next;
 
   always @* begin : link_credit_next
     integer b;
     integer e;
     for (b = 0; b < 8; b = b + 1) begin
-      credit_next[b] = link_credit[b*4 +: 4] + {3'd0, link_queue_pop[b]} - {1'b0, link_pending[b]};
+      credit_next[b] = link_credit[b*CW +: CW] + {{(CW-1){1'b0}}, link_queue_pop[b]} - {{(CW-3){1'b0}}, link_pending[b]};
       for (e = 0; e < 5; e = e + 1)
-        room_next[b*5 + e] = credit_next[b] >= e[3:0] + 4'd4;
+        room_next[b*5 + e] = credit_next[b] >= e[CW-1:0] + 4;
     end
   end
 
@@ -461,9 +466,9 @@ module fre_park_unit (
     integer b;
     for (b = 0; b < 8; b = b + 1) begin
       if (reset)
-        link_credit[b*4 +: 4] <= 4'd8;
+        link_credit[b*CW +: CW] <= CREDITS;
       else
-        link_credit[b*4 +: 4] <= credit_next[b];
+        link_credit[b*CW +: CW] <= credit_next[b];
     end
     if (reset)
       link_room_for <= {40{1'b1}};
@@ -506,17 +511,10 @@ module fre_park_unit (
         assign group_any[gg] = ~&used[gg*16 +: 16];
       end
 
-      // the group is chosen a cycle ahead, from the map as it stood, and its bits are read from the map as it
-      // stands, so a refill never takes an entry that is out. a group whose last free entry went at the edge
-      // yields nothing for one cycle.
+      // the group is chosen a cycle ahead, from the map as it stands less the entry that the refill takes at
+      // the edge, and its bits are read from the map as it stands then, so a refill never takes an entry that
+      // is out and finds an entry whenever the map held one a cycle before
       reg [15:0] search_group;
-
-      always @(posedge clk) begin
-        if (reset)
-          search_group <= 16'd1;
-        else
-          search_group <= lowest16(group_any);
-      end
 
       always @* begin : find_bits
         integer i;
@@ -534,6 +532,16 @@ module fre_park_unit (
       wire taken = bank_taken[gb];
       wire wanted = !(reserve_valid[gb] && spare_valid[gb] && !taken) && !reset;
       wire fill = wanted && first_found;
+
+      // a refill that takes the last free entry of its group empties the group
+      wire group_emptied = fill && ((group_bits & (group_bits - 16'd1)) == 16'd0);
+
+      always @(posedge clk) begin
+        if (reset)
+          search_group <= 16'd1;
+        else
+          search_group <= lowest16(group_any & ~({16{group_emptied}} & search_group));
+      end
 
       wire [8:0] count = free_count[gb*9 +: 9];
       wire [8:0] free_next = count + {8'd0, bank_freed[gb]} - {8'd0, taken};
@@ -686,7 +694,7 @@ module fre_park_unit (
       assert ($onehot(pick_count));
       assert (pick_count[$countones(take)]);
       for (b = 0; b < 8; b = b + 1) begin
-        assert (link_credit[b*4 +: 4] <= {1'b0, link_pending[b]} + 4'd8);
+        assert (link_credit[b*CW +: CW] <= {{(CW-3){1'b0}}, link_pending[b]} + CREDITS);
         assert (!(bank_picked[b] && !(offer_valid[b] && !grant_banks[b])));
         assert (!(spare_valid[b] && !reserve_valid[b]));
       end

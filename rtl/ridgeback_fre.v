@@ -52,6 +52,9 @@ module ridgeback_fre #(
   output [15:0] scan_out
 );
 
+  // places in each bank's link write queue, and the park unit's credits for each
+  localparam LINK_QUEUE_DEPTH = 16;
+
   // chains are stitched in the layout
   assign scan_out = 16'd0;
 
@@ -260,7 +263,9 @@ module ridgeback_fre #(
     end
   endgenerate
 
-  fre_park_unit u_park_unit (
+  fre_park_unit #(
+    .LINK_QUEUE_DEPTH(LINK_QUEUE_DEPTH)
+  ) u_park_unit (
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
@@ -415,7 +420,8 @@ module ridgeback_fre #(
   wire [93:0] walk_after_7;
 
   fre_bank_station #(
-    .BANK(0)
+    .BANK(0),
+    .LINK_QUEUE_DEPTH(LINK_QUEUE_DEPTH)
   ) u_station_0 (
     .clk(clk),
     .reset(core_reset),
@@ -439,7 +445,8 @@ module ridgeback_fre #(
   );
 
   fre_bank_station #(
-    .BANK(1)
+    .BANK(1),
+    .LINK_QUEUE_DEPTH(LINK_QUEUE_DEPTH)
   ) u_station_1 (
     .clk(clk),
     .reset(core_reset),
@@ -463,7 +470,8 @@ module ridgeback_fre #(
   );
 
   fre_bank_station #(
-    .BANK(2)
+    .BANK(2),
+    .LINK_QUEUE_DEPTH(LINK_QUEUE_DEPTH)
   ) u_station_2 (
     .clk(clk),
     .reset(core_reset),
@@ -487,7 +495,8 @@ module ridgeback_fre #(
   );
 
   fre_bank_station #(
-    .BANK(3)
+    .BANK(3),
+    .LINK_QUEUE_DEPTH(LINK_QUEUE_DEPTH)
   ) u_station_3 (
     .clk(clk),
     .reset(core_reset),
@@ -511,7 +520,8 @@ module ridgeback_fre #(
   );
 
   fre_bank_station #(
-    .BANK(4)
+    .BANK(4),
+    .LINK_QUEUE_DEPTH(LINK_QUEUE_DEPTH)
   ) u_station_4 (
     .clk(clk),
     .reset(core_reset),
@@ -535,7 +545,8 @@ module ridgeback_fre #(
   );
 
   fre_bank_station #(
-    .BANK(5)
+    .BANK(5),
+    .LINK_QUEUE_DEPTH(LINK_QUEUE_DEPTH)
   ) u_station_5 (
     .clk(clk),
     .reset(core_reset),
@@ -559,7 +570,8 @@ module ridgeback_fre #(
   );
 
   fre_bank_station #(
-    .BANK(6)
+    .BANK(6),
+    .LINK_QUEUE_DEPTH(LINK_QUEUE_DEPTH)
   ) u_station_6 (
     .clk(clk),
     .reset(core_reset),
@@ -583,7 +595,8 @@ module ridgeback_fre #(
   );
 
   fre_bank_station #(
-    .BANK(7)
+    .BANK(7),
+    .LINK_QUEUE_DEPTH(LINK_QUEUE_DEPTH)
   ) u_station_7 (
     .clk(clk),
     .reset(core_reset),
