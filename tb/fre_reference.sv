@@ -115,8 +115,12 @@ package fre_reference_pkg;
       int raw_stream;
       stream = stream % stream_count;
       raw_stream = stream;
-      if (alias_permille > 0 && $urandom_range(0, 999) < alias_permille)
-        raw_stream = stream + stream_count * $urandom_range(1, MAX_STREAMS / stream_count - 1);
+      // the field is seven bits wide, so only aliases below 128 are drawn
+      if (alias_permille > 0 && $urandom_range(0, 999) < alias_permille) begin
+        int aliases = (MAX_STREAMS - 1 - stream) / stream_count;
+        if (aliases > 0)
+          raw_stream = stream + stream_count * $urandom_range(1, aliases);
+      end
       request.id = next_id;
       next_id++;
       request.stream = stream;

@@ -258,9 +258,8 @@ module ridgeback_fre_tb;
   int write_permille;
   int faulted_page_permille;
   bit divert_all;
-  bit rotate_streams;
-  int rotation_next;
   bit generate_on;
+  bit flood_on;
   int pending_limit;
   int buffer_limit;
   int replay_ready_permille [2];
@@ -281,6 +280,7 @@ module ridgeback_fre_tb;
   longint last_resume_of_page [logic [35:0]];
   bit offer_valid [PORTS];
   request_t offer [PORTS];
+  int flood_stream [PORTS];
   int offers_of_stream [MAX_STREAMS];
   int transfers_now [MAX_STREAMS];
   int transfers_before [MAX_STREAMS];
@@ -308,10 +308,6 @@ module ridgeback_fre_tb;
         int stream = first_stream + $urandom_range(0, active_streams - 1);
         bit miss = $urandom_range(0, 999) < miss_permille;
         bit write = $urandom_range(0, 999) < write_permille;
-        if (rotate_streams) begin
-          stream = first_stream + rotation_next % active_streams;
-          rotation_next++;
-        end
         void'(requests.push(stream % stream_count, miss, write, random_page(miss), divert_all, -1, 0));
       end
   endfunction
@@ -399,6 +395,31 @@ module ridgeback_fre_tb;
         issued++;
       end
     end
+
+    // full rate: every free port gets a new beat on a stream drawn at random, and several ports may
+    // carry one stream in port order. a beat still waits while an older one of its stream is on offer
+    // from an earlier cycle, because each ready may rise on its own after a stall
+    if (flood_on && reference.pending_beats() <= buffer_limit)
+      for (int p = 0; p < PORTS; p++) begin
+        int s;
+        if (offer_valid[p])
+          continue;
+        if (flood_stream[p] < 0)
+          flood_stream[p] = (first_stream + $urandom_range(0, active_streams - 1)) % stream_count;
+        s = flood_stream[p];
+        if (offers_of_stream[s] > 0 || last_port[s] > p || requests.pending[s].size() > 0)
+          continue;
+        void'(requests.push(s, 0, $urandom_range(0, 999) < write_permille,
+                            clean_pages[$urandom_range(0, clean_pages.size() - 1)], 1, p, 0));
+        offer[p] = requests.pending[s].pop_back();
+        requests.total--;
+        offer_valid[p] = 1;
+        east_queue[s].push_back(offer[p].id);
+        last_port[s] = p;
+        placed[s]++;
+        flood_stream[p] = -1;
+      end
+
     for (int s = 0; s < stream_count; s++)
       offers_of_stream[s] += placed[s];
     for (int p = 0; p < PORTS; p++) begin
@@ -831,6 +852,142 @@ module ridgeback_fre_tb;
     phase_error_expected = 0;
   endfunction
 
+  // counts over a measured window of cycles
+  longint window_first;
+  longint window_last;
+  longint unsigned window_parks;
+  longint unsigned window_replays;
+  int window_ready_low;
+  int window_idle_ports;
+  int window_shared_cycles;
+  bit window_starved [MAX_STREAMS];
+
+  function automatic void window_clear(longint first, longint last);
+    window_first = first;
+    window_last = last;
+    window_parks = 0;
+    window_replays = 0;
+    window_ready_low = 0;
+    window_idle_ports = 0;
+    window_shared_cycles = 0;
+    foreach (window_starved[s])
+      window_starved[s] = 0;
+  endfunction
+
+  // one bank's link write queue under the credit rule, with the park ports in front of it
+  // every beat listed in link_model_reads chains behind a tail in that bank, with the cycles in which
+  // the word of its link is read, and no other beat writes a link there. the model's readies are
+  // compared with the block's in every cycle
+  localparam int LINK_QUEUE_DEPTH = 16;
+  localparam int LINK_ROOM = 4;
+
+  bit link_model_on;
+  bit link_model_head [PORTS];
+  bit link_model_skid [PORTS];
+  bit link_model_held [PORTS];
+  bit link_model_ready [PORTS];
+  longint unsigned link_model_head_id [PORTS];
+  longint unsigned link_model_skid_id [PORTS];
+  longint link_model_reads [longint unsigned][$];
+  longint unsigned link_model_queue [$];
+  longint unsigned link_model_pending [$];
+  bit link_model_sent;
+  int link_model_fullest;
+  int link_model_holds;
+  int link_model_stalls;
+  int link_model_mismatches;
+
+  function automatic void link_model_start();
+    for (int p = 0; p < PORTS; p++) begin
+      link_model_head[p] = 0;
+      link_model_skid[p] = 0;
+      link_model_held[p] = 0;
+      link_model_ready[p] = 1;
+    end
+    link_model_reads.delete();
+    link_model_queue.delete();
+    link_model_pending.delete();
+    link_model_sent = 0;
+    link_model_fullest = 0;
+    link_model_holds = 0;
+    link_model_stalls = 0;
+    link_model_mismatches = 0;
+    link_model_on = 1;
+  endfunction
+
+  function automatic bit link_model_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (link_model_head[p] || !link_model_ready[p])
+        return 0;
+    return link_model_queue.size() == 0 && link_model_pending.size() == 0 && !link_model_sent;
+  endfunction
+
+  function automatic void link_model_step(longint t);
+    bit any_held = 0;
+    bit stall = 0;
+    bit roomy;
+    bit read_now = 0;
+    bit take [PORTS];
+    bit differ = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      any_held |= link_model_held[p];
+      differ |= (park_ready[p] === 1'b1) != link_model_ready[p];
+    end
+    if (differ) begin
+      link_model_mismatches++;
+      if (link_model_mismatches <= 3)
+        fail($sformatf("link credits: park readies %b%b%b%b (park3 to park0), the credit rule gives %b%b%b%b with %0d writes queued, %0d in the A1 register and %0d sent the cycle before",
+                       park_ready[3], park_ready[2], park_ready[1], park_ready[0], link_model_ready[3], link_model_ready[2],
+                       link_model_ready[1], link_model_ready[0], link_model_queue.size(), link_model_pending.size(),
+                       link_model_sent));
+    end
+
+    // decision
+    roomy = LINK_QUEUE_DEPTH - link_model_queue.size() - link_model_sent - link_model_pending.size() >= LINK_ROOM;
+    for (int p = 0; p < PORTS; p++) begin
+      bit eligible = link_model_head[p] && (!any_held || link_model_held[p]);
+      take[p] = eligible && roomy;
+      link_model_held[p] = eligible && !roomy;
+      stall |= link_model_held[p];
+    end
+    link_model_stalls += stall;
+
+    // the head write waits while its word is read, then the A1 register's writes go in
+    if (link_model_queue.size() > 0) begin
+      longint reads [$] = link_model_reads[link_model_queue[0]];
+      foreach (reads[k])
+        read_now |= reads[k] == t;
+    end
+    link_model_holds += read_now;
+    link_model_sent = link_model_queue.size() > 0 && !read_now;
+    if (link_model_sent)
+      void'(link_model_queue.pop_front());
+    foreach (link_model_pending[k])
+      link_model_queue.push_back(link_model_pending[k]);
+    link_model_pending.delete();
+    for (int p = 0; p < PORTS; p++)
+      if (take[p] && link_model_reads.exists(link_model_head_id[p]))
+        link_model_pending.push_back(link_model_head_id[p]);
+    if (link_model_queue.size() > link_model_fullest)
+      link_model_fullest = link_model_queue.size();
+
+    // ingress and skid registers
+    for (int p = 0; p < PORTS; p++) begin
+      bit transfer = park_valid[p] && link_model_ready[p];
+      bit head_kept = (link_model_head[p] && !take[p]) || link_model_skid[p];
+      bit skid_kept = link_model_skid[p] && !take[p];
+      if (link_model_skid[p] && take[p])
+        link_model_head_id[p] = link_model_skid_id[p];
+      if (transfer && !head_kept)
+        link_model_head_id[p] = offer[p].id;
+      if (transfer && head_kept)
+        link_model_skid_id[p] = offer[p].id;
+      link_model_head[p] = head_kept || transfer;
+      link_model_skid[p] = skid_kept || (transfer && head_kept);
+      link_model_ready[p] = !stall && !link_model_skid[p];
+    end
+  endfunction
+
   logic hrp_previous;
   logic [MAX_STREAMS-1:0] parked_dut;
 
@@ -871,6 +1028,8 @@ module ridgeback_fre_tb;
         transfers_before[s] = transfers_now[s];
         transfers_now[s] = 0;
       end
+      if (link_model_on && checks_on)
+        link_model_step(t);
       for (int p = 0; p < PORTS; p++) begin
         if (checks_on && core_window && park_ready[p] !== 1'b0)
           fail($sformatf("park%0d: ready not low while the core reset holds the port", p));
@@ -928,8 +1087,29 @@ module ridgeback_fre_tb;
           replays_of_stream[s]++;
           east_arrival(s, id, $sformatf("replay%0d", p));
           replay_transfers++;
+          if (t >= window_first && t <= window_last)
+            window_replays++;
           last_progress = t;
         end
+      end
+
+      // measured window
+      if (t >= window_first && t <= window_last) begin
+        bit shared;
+        shared = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (park_valid[p] !== 1'b1)
+            window_idle_ports++;
+          else if (park_ready[p] === 1'b1)
+            window_parks++;
+        end
+        for (int s = 0; s < stream_count; s++) begin
+          shared |= transfers_now[s] > 1;
+          if (reference.in_block[s] == 0)
+            window_starved[s] = 1;
+        end
+        window_shared_cycles += shared;
+        window_ready_low += stall_now;
       end
 
       // fault port
@@ -1288,9 +1468,8 @@ module ridgeback_fre_tb;
     faulted_page_permille = 100;
     requests.alias_permille = 0;
     divert_all = 0;
-    rotate_streams = 0;
-    rotation_next = 0;
     generate_on = 0;
+    flood_on = 0;
     pending_limit = 64;
     buffer_limit = 1200;
     replay_ready_permille[0] = 1000;
@@ -1555,9 +1734,6 @@ module ridgeback_fre_tb;
   // tests
   task automatic test_workload();
     int served [MAX_STREAMS];
-    longint park_start;
-    longint replay_start;
-    longint window_start;
     int window = 400;
     real park_rate;
     real replay_rate;
@@ -1567,41 +1743,53 @@ module ridgeback_fre_tb;
     round_robin_order();
     round_robin_pointers(16);
 
-    // diverted beats on clean pages, streams in turn: one cycle's four tails then sit in
-    // four banks and no link queue fills, which random streams do now and then
+    // from an idle block, every park port offers a diverted beat on a clean page in every cycle, the
+    // stream of each drawn at random; after 100 cycles the block must take all four in every cycle
+    wait_idle(2000, "workload");
     divert_all = 1;
-    rotate_streams = 1;
     miss_permille = 0;
     faulted_page_permille = 0;
-    active_streams = stream_count < 48 ? stream_count : 48;
-    request_permille = 1000;
-    requests_per_cycle = 4;
-    pending_limit = 4;
-    generate_on = 1;
-    wait_cycles(150);
-    park_start = park_transfers;
-    replay_start = replay_transfers;
-    window_start = cyc;
+    first_stream = 0;
+    active_streams = stream_count;
+    flood_on = 1;
+    window_clear(cyc + 101, cyc + 100 + window);
+    while (cyc < window_first)
+      wait_cycles(1);
     for (int s = 0; s < stream_count; s++)
       served[s] = replays_of_stream[s];
-    wait_cycles(window);
-    park_rate = real'(park_transfers - park_start) / real'(window);
-    replay_rate = real'(replay_transfers - replay_start) / real'(window);
-    $display("cycle %0d: workload window of %0d cycles from cycle %0d", cyc, window, window_start);
+    while (cyc <= window_last)
+      wait_cycles(1);
+    park_rate = real'(window_parks) / real'(window);
+    replay_rate = real'(window_replays) / real'(window);
+    $display("cycle %0d: workload window of %0d cycles from cycle %0d, park ready low in %0d, several beats of one stream taken in %0d",
+             cyc, window, window_first, window_ready_low, window_shared_cycles);
     $display("FIGURE park_beats_per_cycle %0.3f", park_rate);
     $display("FIGURE replay_beats_per_cycle %0.3f", replay_rate);
+    if (window_idle_ports > 0)
+      fail($sformatf("workload: a park port had no beat on offer in %0d port cycles of the window", window_idle_ports));
+    if (window_parks != PORTS * window)
+      fail($sformatf("park rate on random streams: %0d beats in the %0d cycles from cycle %0d, expected %0d; park ready low in %0d of them",
+                     window_parks, window, window_first, PORTS * window, window_ready_low));
 
-    // round-robin share per stream
+    // round-robin share of the streams that held beats all through the window
     begin
       int fewest = window;
       int most = 0;
-      int share = (replay_transfers - replay_start) / active_streams;
-      for (int s = 0; s < active_streams; s++) begin
+      int backlogged = 0;
+      int total = 0;
+      int share;
+      for (int s = 0; s < stream_count; s++) begin
         served[s] = replays_of_stream[s] - served[s];
-        fewest = served[s] < fewest ? served[s] : fewest;
-        most = served[s] > most ? served[s] : most;
+        if (!window_starved[s]) begin
+          backlogged++;
+          total += served[s];
+          fewest = served[s] < fewest ? served[s] : fewest;
+          most = served[s] > most ? served[s] : most;
+        end
       end
-      $display("cycle %0d: replays per stream in the window from %0d to %0d, %0d on average", cyc, fewest, most, share);
+      share = backlogged > 0 ? total / backlogged : 0;
+      $display("cycle %0d: replays per stream in the window from %0d to %0d, %0d on average, over %0d backlogged streams",
+               cyc, fewest, most, share, backlogged);
       if (fewest < share - 3 || most > share + 3)
         fail($sformatf("replay is not round-robin: backlogged streams took from %0d to %0d beats in the window, %0d on average",
                        fewest, most, share));
@@ -1631,13 +1819,13 @@ module ridgeback_fre_tb;
       replay_ready_permille[1 - port] = 1000;
       wait_cycles(60);
     end
-    generate_on = 0;
-    rotate_streams = 0;
+    flood_on = 0;
     wait_idle(3000, "workload drain");
     check_registers("workload window");
 
     // misses and resumes
     divert_all = 0;
+    active_streams = stream_count < 48 ? stream_count : 48;
     miss_permille = 200;
     faulted_page_permille = 150;
     request_permille = 600;
@@ -2242,36 +2430,53 @@ module ridgeback_fre_tb;
     common_page = fresh_page();
     begin
       longint base = cyc + 3;
-      for (int s = 0; s < stream_count; s++)
-        void'(requests.push(s, 1, 0, common_page, 1, s % PORTS, base + s / PORTS));
+      longint unsigned setup [$];
+      longint planned [$];
+      for (int s = 0; s < stream_count; s++) begin
+        setup.push_back(requests.push(s, 1, 0, common_page, 1, s % PORTS, base + s / PORTS));
+        planned.push_back(base + s / PORTS);
+      end
       base = base + stream_count / PORTS;
       for (int s = 0; s < stream_count; s++)
-        for (int j = 0; j < 8; j++)
-          void'(requests.push(s, 0, 0, clean_pages[j % 4], 1, j % PORTS, base + 2 * s + j / PORTS));
+        for (int j = 0; j < 8; j++) begin
+          setup.push_back(requests.push(s, 0, 0, clean_pages[j % 4], 1, j % PORTS, base + 2 * s + j / PORTS));
+          planned.push_back(base + 2 * s + j / PORTS);
+        end
+      wait_idle_parks(2000);
+      foreach (setup[k])
+        if (park_cycle_of[setup[k]] != planned[k]) begin
+          fail($sformatf("one bank: set-up beat %0d parked in cycle %0d, planned %0d, so the tails may lie in several banks",
+                         k, park_cycle_of[setup[k]], planned[k]));
+          break;
+        end
     end
-    wait_idle_parks(2000);
     wait_cycles(20);
+
+    // one beat into each stream at full rate, each a link write into that bank, against the credit rule
+    link_model_start();
     begin
       longint base = cyc + 3;
-      for (int s = 0; s < stream_count; s++)
+      for (int s = 0; s < stream_count; s++) begin
         ids.push_back(requests.push(s, 0, 0, clean_pages[0], 1, s % PORTS, base + s / PORTS));
+        link_model_reads[ids[s]] = {};
+      end
     end
-    foreach (ids[k])
-      wait_parked(ids[k], 1000);
-
-    // translation offers the streams from a random start, so the span is taken over every beat
     first_transfer = NEVER;
     last_transfer = 0;
-    for (int k = 16; k < stream_count; k++) begin
+    foreach (ids[k]) begin
+      wait_parked(ids[k], 1000);
       first_transfer = park_cycle_of[ids[k]] < first_transfer ? park_cycle_of[ids[k]] : first_transfer;
       last_transfer = park_cycle_of[ids[k]] > last_transfer ? park_cycle_of[ids[k]] : last_transfer;
     end
-    $display("cycle %0d: one beat into each of %0d streams whose tails share a bank: beats 17 to %0d took %0d cycles (%0.2f a cycle)",
-             cyc, stream_count, stream_count, last_transfer - first_transfer,
-             real'(stream_count - 17) / real'(last_transfer - first_transfer > 0 ? last_transfer - first_transfer : 1));
-    if (last_transfer - first_transfer < (stream_count - 17) * 8 / 10)
-      fail($sformatf("park rate with every tail in one bank is above one a cycle: %0d beats in %0d cycles",
-                     stream_count - 17, last_transfer - first_transfer));
+    for (int waited = 0; !link_model_idle() && waited < 200; waited++)
+      wait_cycles(1);
+    link_model_on = 0;
+    $display("cycle %0d: one beat into each of %0d streams whose tails share a bank: taken over %0d cycles, %0d decisions stopped by the link credits, fullest link queue %0d of %0d",
+             cyc, stream_count, last_transfer - first_transfer + 1, link_model_stalls, link_model_fullest, LINK_QUEUE_DEPTH);
+    if (!link_model_idle())
+      fail("link credits: the queue of the shared bank still held writes 200 cycles after the last park");
+    if (link_model_stalls == 0)
+      fail($sformatf("link credits: %0d link writes into one bank never stopped a park decision", stream_count));
 
     // full buffer, every stream still stopped on the common page
     buffer_limit = BUFFER_ENTRIES + 64;
@@ -2538,68 +2743,130 @@ module ridgeback_fre_tb;
     $display("cycle %0d: bank preference with bank 0 small, 8 pointer positions, %0d probe pairs in one bank", cyc, shared);
   endtask
 
-  // full link write queue
-  // seven stopped streams and a clean single beat end in one bank. four parks chain behind four of the
-  // tails, the single beat first, in the cycle of its grant and four behind the rest in the next cycle,
-  // so the first queued write waits on the read of its own word while the second four are pushed. the
-  // groups are also parked one cycle early and one late
+  // fullest link write queue
+  // the credit rule lets a queue reach its 16 places only if its head write waits on reads of its own
+  // word at three edges running, and a word holds two entries, so the ports can fill it to 15 at most.
+  // a core reset first makes each bank hand out its entries from 0 up, which puts the two singles on an
+  // even entry and the next of the tails' bank, one link word: the head write waits on the read of the
+  // first single, is sent, and the next waits on the read of the second. the groups are also decided one
+  // cycle early, with no second single, and one cycle late, and all three are run in every bank
   task automatic link_queue_full();
     int latency;
+    int fullest [3];
     measure_latency(4);
     latency = int'(replay_latency);
-    for (int shift = -1; shift <= 1; shift++) begin
+    for (int phase = 0; phase < 24; phase++) begin
+      int target = phase / 3;
+      int shift = phase % 3 - 1;
       logic [35:0] hold_page = fresh_page();
+      longint unsigned setup [$];
+      longint planned [$];
       longint unsigned ids [$];
-      longint unsigned single;
+      longint unsigned singles [$];
+      longint word_reads [$];
+      int chains [$];
       longint base;
-      int pointer;
+      longint first_group;
       int bank;
+      int lead = target == 7 ? 0 : 9 + target;
       host_auto = 0;
       wait_idle(3000, "full link queue");
+      reset_pulse(1, 0, 8);
+      wait_cycles(20);
+      wait_idle(3000, "full link queue");
 
-      // streams 1 to 7 and the pad stream 8 start stopped, then eight beats each over two cycles,
-      // which puts every tail at the pointer less one
-      pointer = int'(reference.parked_beats % 8);
-      bank = (pointer + 7) % 8;
+      // streams 1 to 19 and the pad stream 20 start stopped, then 1 to 19 take eight beats each over two
+      // cycles, which puts each of their tails at the pointer less one; seven pads bring the pointer there.
+      // the lead pads turn the pointer to the target bank, and from 9 up they give that bank two entries
+      bank = (int'(reference.parked_beats % 8) + lead + 7) % 8;
+      if (bank != target)
+        fail($sformatf("full link queue: the tails would end in bank %0d, planned %0d", bank, target));
       base = cyc + 3;
-      for (int s = 1; s <= 8; s++)
-        void'(requests.push(s, 1, 0, hold_page, 1, (s - 1) % PORTS, base + (s - 1) / PORTS));
-      base += 2;
-      for (int s = 1; s <= 7; s++)
-        for (int j = 0; j < 8; j++)
-          void'(requests.push(s, 0, $urandom_range(0, 1), clean_pages[j % 4], 1, j % PORTS, base + 2 * (s - 1) + j / PORTS));
-      base += 14;
-      for (int k = 0; k < 7; k++)
-        void'(requests.push(8, 0, 0, clean_pages[k % 4], 1, k % PORTS, base + k / PORTS));
+      for (int k = 0; k < 24 + lead; k++) begin
+        setup.push_back(requests.push(k < 19 ? 1 + k : 20, k < 20, 0, k < 20 ? hold_page : clean_pages[k % 4], 1,
+                                      k % PORTS, base + k / PORTS));
+        planned.push_back(base + k / PORTS);
+      end
+      base += (24 + lead + PORTS - 1) / PORTS;
+      for (int s = 1; s <= 19; s++)
+        for (int j = 0; j < 8; j++) begin
+          setup.push_back(requests.push(s, 0, $urandom_range(0, 1), clean_pages[j % 4], 1, j % PORTS,
+                                        base + 2 * (s - 1) + j / PORTS));
+          planned.push_back(base + 2 * (s - 1) + j / PORTS);
+        end
+      base += 38;
+      for (int k = 0; k < 7; k++) begin
+        setup.push_back(requests.push(20, 0, 0, clean_pages[k % 4], 1, k % PORTS, base + k / PORTS));
+        planned.push_back(base + k / PORTS);
+      end
       wait_idle_parks(400);
       wait_cycles(6);
+      foreach (setup[k])
+        if (park_cycle_of[setup[k]] != planned[k]) begin
+          fail($sformatf("full link queue: set-up beat %0d parked in cycle %0d, planned %0d", k, park_cycle_of[setup[k]],
+                         planned[k]));
+          break;
+        end
       if (reference.parked_beats % 8 != bank)
         fail($sformatf("full link queue: pointer at %0d after the set-up, expected %0d", reference.parked_beats % 8, bank));
 
-      // the single beat, then the two groups
+      // single 0 at the pointer, and single 21 eight picks later behind seven more pads
+      link_model_start();
       base = cyc + 3;
-      single = requests.push(0, 0, 0, clean_pages[0], 1, 0, base);
-      for (int s = 0; s < 8; s++)
-        ids.push_back(requests.push(s, 0, $urandom_range(0, 1), clean_pages[(s + 1) % 4], 1, s % PORTS,
-                                    base + latency - 8 + shift + s / PORTS));
+      first_group = base + latency - 8 + shift;
+      singles.push_back(requests.push(0, 0, 0, clean_pages[0], 1, 0, base));
+      word_reads.push_back(base + latency - 5);
+      chains.push_back(0);
+      if (shift >= 0) begin
+        for (int k = 0; k < 7; k++)
+          void'(requests.push(20, 0, 0, clean_pages[k % 4], 1, k % PORTS, base + 1 + k / PORTS));
+        singles.push_back(requests.push(21, 0, 0, clean_pages[1], 1, 3, base + 2));
+        word_reads.push_back(base + 2 + latency - 5);
+        chains.push_back(21);
+      end
+      for (int s = 1; chains.size() < 5 * PORTS; s++)
+        chains.push_back(s);
+
+      // five groups in consecutive cycles, each beat a link write into that bank
+      foreach (chains[k]) begin
+        ids.push_back(requests.push(chains[k], 0, $urandom_range(0, 1), clean_pages[(k + 1) % 4], 1, k % PORTS,
+                                    first_group + k / PORTS));
+        if (chains[k] == 0 || chains[k] == 21)
+          link_model_reads[ids[k]] = word_reads;
+        else
+          link_model_reads[ids[k]] = {};
+      end
       foreach (ids[k]) begin
         wait_parked(ids[k], 200);
-        if (park_cycle_of[ids[k]] != base + latency - 8 + shift + k / PORTS)
-          fail($sformatf("full link queue: beat of stream %0d parked in cycle %0d, planned %0d", k,
-                         park_cycle_of[ids[k]], base + latency - 8 + shift + k / PORTS));
+        if (k < 4 * PORTS && park_cycle_of[ids[k]] != first_group + k / PORTS)
+          fail($sformatf("full link queue: beat of stream %0d parked in cycle %0d, planned %0d", chains[k],
+                         park_cycle_of[ids[k]], first_group + k / PORTS));
       end
-      wait_replayed(single, 200);
-      if (replay_cycle_of[single] - park_cycle_of[single] != latency)
-        fail($sformatf("full link queue: single beat replayed %0d cycles after its park, expected %0d",
-                       replay_cycle_of[single] - park_cycle_of[single], latency));
-      wait_replayed(ids[0], 200);
+      foreach (singles[k]) begin
+        wait_replayed(singles[k], 200);
+        if (replay_cycle_of[singles[k]] - park_cycle_of[singles[k]] != latency)
+          fail($sformatf("full link queue: single beat of stream %0d replayed %0d cycles after its park, expected %0d",
+                         k == 0 ? 0 : 21, replay_cycle_of[singles[k]] - park_cycle_of[singles[k]], latency));
+      end
+      for (int waited = 0; !link_model_idle() && waited < 200; waited++)
+        wait_cycles(1);
+      link_model_on = 0;
+      if (!link_model_idle())
+        fail("full link queue: the queue still held writes 200 cycles after the last park");
+      if (shift == 0 && link_model_fullest != LINK_QUEUE_DEPTH - 1)
+        fail($sformatf("full link queue: the queue of bank %0d held at most %0d writes, expected %0d", bank,
+                       link_model_fullest, LINK_QUEUE_DEPTH - 1));
+      fullest[shift + 1] = link_model_fullest;
+
       host_schedule(resume_command(entry_of_page(hold_page), hold_page), cyc + 1, 1);
       foreach (ids[k])
         wait_replayed(ids[k], 600);
       host_auto = 1;
       wait_idle(3000, "full link queue");
+      if (shift == 1)
+        $display("cycle %0d: 20 link writes behind tails in bank %0d, the first four decided a cycle before, in and a cycle after the first single's grant: fullest queue %0d, %0d and %0d",
+                 cyc, target, fullest[0], fullest[1], fullest[2]);
     end
-    $display("cycle %0d: eight link writes behind tails in one bank, around the read of the first tail", cyc);
   endtask
 
   task automatic wait_idle_parks(int timeout);
@@ -3128,6 +3395,8 @@ module ridgeback_fre_tb;
     kept_beats = 0;
     kept_streams = '0;
     idle_noise = 0;
+    link_model_on = 0;
+    window_clear(-1, -2);
     core_epoch = 0;
     live_reads = 0;
     for (int k = 0; k < 7; k++)
@@ -3144,6 +3413,7 @@ module ridgeback_fre_tb;
     min_accesses = 1;
     for (int p = 0; p < PORTS; p++) begin
       offer_valid[p] = 0;
+      flood_stream[p] = -1;
       nxt_park_valid[p] = 0;
       nxt_park_beat[p] = '0;
     end
