@@ -102,7 +102,8 @@ Bits         Field         Meaning
 47           write         the entry stands for a store; 0 for loads only
 51:48        endpoint      `CONTROL.endpoint` when the record enters
                            the output register
-59:52        sequence      record count modulo 256, from 0 after a core reset
+59:52        sequence      number of records taken before this one since
+                           the last core reset, modulo 256
 127:60       reserved      zero
 ===========  ============  ====================================================
 
@@ -134,17 +135,21 @@ table of 16 entries. A load miss on a page that some entry holds merges into
 that entry. A store miss merges only into an entry that holds the page and is
 marked write; otherwise it opens an entry of its own, marked write, even if a
 load entry holds the same page. A miss that cannot merge opens a free entry,
-and the block sends exactly one fault record for that entry. Several misses on
-one new page in one cycle open one entry (or one load and one store entry):
-the oldest beat opens it and the rest merge. A beat with `miss` = 0 does not
-touch the table.
+and the block sends exactly one fault record for that entry. The record goes
+on offer three cycles after the miss is taken, or later if a stall holds the
+miss, and no sooner than two cycles after the record ahead of it is taken.
+Several misses on one new page in one cycle open one entry (or one load and
+one store entry): the oldest beat opens it and the rest merge. A beat with
+`miss` = 0 does not touch the table.
 
 The block can stop taking beats, and it decides this from the state held at
-the start of the cycle, so it stops a little early. Counted among the waiting
-beats in port order, the k-th miss cannot park while fewer than k table
-entries are free, even if it would merge, and the k-th beat cannot park while
-fewer than k buffer banks that are not being read hold a free entry. No beat
-parks while the order link queue of any bank has fewer than four free places.
+the start of the cycle, so it can stop a beat early, but never for want of
+banks while fewer than 760 buffer entries are in use. Counted among the
+waiting beats in port order, the k-th miss cannot park while fewer than k
+table entries are free, even if it would merge, and the k-th beat cannot park
+while fewer than k buffer banks that are not being read hold a free entry.
+No beat parks while the order link queue of any bank has fewer than four free
+places.
 The beat that cannot park and every younger beat
 wait, and `ready` falls on all four ports on the next cycle. Because `ready`
 is registered, each port can take one more beat in the cycle in which the
@@ -154,8 +159,9 @@ empty. The ports take beats again once the
 waiting beats have parked.
 
 The park rate is four beats a cycle while no stall occurs. If every stream's
-last entry is in one bank, that bank's order link queue limits parking to one
-beat a cycle.
+last entry is in one bank, at most 16 beats park at four a cycle, and the
+block then parks one beat a cycle (four in every fourth cycle), the rate at
+which that bank's order link queue writes its SRAM.
 
 Parked vector
 -------------
@@ -177,11 +183,12 @@ stream of beats it has offered and whose two cycles have not passed.
 Release and replay
 ------------------
 
-A stream whose oldest beat in the block is a miss starts stopped on that
-beat's table entry. A stream whose oldest beat is not a miss is released at
-once. A resume that matches its entry (same index, same page, entry in use)
-frees the entry and releases every stream stopped on it in the same cycle. A
-later miss on the same page opens a new entry and sends a new record.
+A beat that parks into a stream with no beat awaiting its page check starts
+the stream. The stream starts stopped on the beat's table entry if the beat is
+a miss, and released otherwise. A resume that matches its entry (same index,
+same page, entry in use) frees the entry and releases every stream stopped on
+it in the same cycle. A later miss on the same page opens a new entry and
+sends a new record.
 
 A released stream is replayed beat by beat, in order, on the two replay ports.
 Before each beat leaves, its page is checked against the fault table. If any
@@ -217,7 +224,7 @@ Two misses on one new page in one cycle        The older opens the entry and
 A park and a replay read on one bank           Cannot meet: the park is
                                                steered to another bank.
 Several link writes into one bank in a cycle   Queued in port order; the queue
-                                               holds eight.
+                                               holds 16.
 A link read and a link write to one SRAM word  The write waits one cycle; the
                                                read sees the queued value.
 A resume and a merge on its index in one       The merge does not match the
@@ -260,7 +267,7 @@ Offset   Name                Access  Content
 0x00C    STATUS              RO/W1C  0 phase_error (sticky, write 1 to clear),
                                      1 park_stall (live), 12:8 fault table
                                      entries in use, 27:16 free buffer entries
-0x010    PARKED_STREAMS      RO      streams whose `parked` bit is high
+0x010    PARKED_STREAMS      RO      7:0 streams whose `parked` bit is high
 0x020    PARKED_BEATS        RO      beats taken at the park ports
 0x024    REPLAYED_BEATS      RO      beats taken at the replay ports
 0x028    FAULT_RECORDS       RO      records taken at the fault port
@@ -270,14 +277,41 @@ Offset   Name                Access  Content
 0x038    STALL_CYCLES        RO      cycles in which a park stall was found
 =======  ==================  ======  ===========================================
 
-Counters are 32 bits, wrap, and are cleared by a core reset. A read reflects
-every event up to three `clk` cycles before the edge that takes its address;
-`PARKED_STREAMS` and the live STATUS fields lag by three cycles as well,
-except the free buffer entries, which take a park one cycle later. The
-slave raises a ready one `axil_clk` cycle after it sees the matching valid
-while idle, and it alternates between waiting reads and writes. Configuration,
-status and counters live in the core clock domain, so an AXI4-Lite reset alone
-leaves them unchanged.
+Bits that the table does not list read as zero, and writes to them are
+ignored. Counters are 32 bits, wrap, and are cleared by a core reset.
+
+Counters and status lag the events that they show. With the `clk` edges
+numbered and cycle c the cycle that edge c starts, a read whose address is
+taken at edge T reflects:
+
+=================================  =============================================
+Field                              Reflects
+=================================  =============================================
+PARKED_BEATS, REPLAYED_BEATS,      transfers at edges up to T-4
+FAULT_RECORDS
+RESUMES, RESUMES_DROPPED           resumes taken at edges up to T-5
+SQUASHED_BEATS                     beats held back by page checks in cycles
+                                   up to T-5
+STALL_CYCLES                       stalls found in cycles up to T-5
+PARKED_STREAMS                     `parked` in cycle T-4
+STATUS fault table entries in use  entries opened by misses parked in cycles
+                                   up to T-4 and freed by resumes taken at
+                                   edges up to T-5
+STATUS free buffer entries         beats parked in cycles up to T-4 and beats
+                                   that passed page checks in cycles up to T-4
+STATUS park_stall                  cycle T-2
+STATUS phase_error                 two equal samples of `half_rate_phase`, the
+                                   later at an edge up to T-3
+=================================  =============================================
+
+A beat parks in the cycle that its transfer edge starts unless a stall holds
+it. A stall found in cycle c lowers the readies in cycle c+1, and
+`STATUS.park_stall` is high from that cycle until the held beats have parked.
+
+The slave raises a ready one `axil_clk` cycle after it sees the matching valid
+while idle. When a read and a write both wait, the slave takes the kind that
+it did not take last. Configuration, status and counters live in the core
+clock domain, so an AXI4-Lite reset alone leaves them unchanged.
 
 Clocks and phase
 ----------------
@@ -313,11 +347,12 @@ delay have released.
 AXI4-Lite reset alone. Once the synchronizer gives the request, the AXI4-Lite
 readies fall at the next `axil_clk` edge, and the slave's logic is reset one
 `axil_clk` cycle after that, so no access is taken while it is in reset. An
-access taken at the edge at which the readies fall is dropped with the rest.
-The reset drops any access in flight: a write whose address and data have
-both been taken still reaches the core registers, but no response is returned
-for it, and a read in flight returns nothing. A response already on offer is
-withdrawn when the reset is applied. Configuration, status and
-counters, and all traffic on the other ports, are not affected.
+access in flight gets no response, one taken at the edge at which the readies
+fall included, but a write whose address and data have both been taken by
+that edge still reaches the core registers. A response already on offer can
+still be taken at the edge at which the slave's logic is reset, and is
+withdrawn after it. After `rst_axil_n` rises, the slave takes a waiting access
+at the fifth `axil_clk` edge. Configuration, status and counters, and all
+traffic on the other ports, are not affected.
 
 Both resets together act as each of them.

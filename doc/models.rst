@@ -101,10 +101,11 @@ is taken; the freed index matches no A1 lookup and no page check in that
 cycle, and stops written in that cycle on it are written as released.
 
 The pipeline model predates the park unit's present refill, in which the
-reserves are refilled from the A1 register and the lowest free group is
-chosen a cycle ahead. It still picks from a registered first-free index
-and a rotation pointer, so the one-cycle lag of the group choice and the
-pair-bit bank order are not model-checked, only exercised by the bench runs.
+reserves are refilled from the A1 register and the group of each refill is
+chosen a cycle ahead, from the map less the entry that the refill at the edge
+takes. It still picks from a registered first-free index and a rotation
+pointer, so the one-cycle lag of the group choice and the pair-bit bank order
+are not model-checked, only exercised by the bench runs.
 
 Sizes: 2 park ports, 1 grant slot, 2 streams, 2 banks x 2 entries (one link
 word a bank, so every read of a bank meets any queued write of it), 2 fault

@@ -39,7 +39,7 @@ Buffer                        2,048 entries in 8 banks of 256
 Entry number                  11 bits, bank in 10:8, index in 7:0
 Ordering streams              STREAMS, 32 by default, 32 to 128
 Fault table                   16 entries
-Link write queue              8 per bank
+Link write queue              16 per bank
 Grants in flight              at most 12 (2 a cycle over stages 0 to 5)
 Egress storage and credits    10 per replay port (8-slot FIFO, 2 port registers)
 ============================  ============================================
@@ -148,17 +148,19 @@ registers only, so neither the grants nor the A1 decision of the cycle reach a
 map bit, a reserve or a spare.
 
 The map is searched in two steps. The group of 16 entries is chosen a cycle
-ahead as the lowest group with a free entry, and the refill takes the lowest
-free entry of that group from the map as it stands. When the refill of the
-cycle before took the last free entry of the group, the bank is not refilled
-in that cycle. The reserve and the spare have already left the map, and the
-bits are read from the map of the cycle, so the search can never return an
-entry that is out, even when the bank is picked in consecutive cycles (the
-pipeline model found that a first-free index registered from the map before
-the cycle's picks gives one entry out twice). An entry freed by the page check
-in cycle k can be picked again from cycle k+2 at the earliest, and from cycle
-k+3 at the earliest when the map of its bank had no other free entry in cycle
-k.
+ahead, as the lowest group that still holds a free entry once the refill at
+the end of the cycle has taken its entry, and the refill takes the lowest free
+entry of that group from the map as it stands. A bank is therefore refilled
+at the end of every cycle in which it needs an entry and its map holds a free
+entry that was in the map in the cycle before as well. The reserve and the
+spare have already left the map, and the bits are read from the map of the
+cycle, so the search can never return an entry that is out, even when the bank
+is picked in consecutive cycles (the pipeline model found that a first-free
+index registered from the map before the cycle's picks gives one entry out
+twice). An entry freed by the page check in cycle k is back in the map in
+cycle k+1. It can be picked again from cycle k+2 at the earliest if its group
+is the lowest group that holds another free entry in cycle k+1, and from cycle
+k+3 at the earliest otherwise.
 
 Fault table
 -----------
@@ -329,7 +331,7 @@ Links
 
 A link SRAM word holds the links of two entries: entry index i is in word
 i[7:1], half i[0], bits 10:0 of the half (bits 31:11 are zero). A link write
-uses the bit mask of its half. Each bank queues link writes in a FIFO of 8
+uses the bit mask of its half. Each bank queues link writes in a FIFO of 16
 that takes up to four writes a cycle, in port order, from the A1 register at
 edge 2, and writes one a cycle to the SRAM. A read of a link word launched in
 cycle 2 compares its index with every queued write and takes the newest match
@@ -339,7 +341,7 @@ cycle and stays visible to the bypass, because a 1R1W macro gives no defined
 read data while the same word is written. The project's model of
 `fakeregfile_128x64` returns an unknown word on such a collision.
 
-The park unit keeps 8 credits per bank for the link queues. Its counter takes
+The park unit keeps 16 credits per bank for the link queues. Its counter takes
 one for each link write in the A1 register, a cycle after the write was sent,
 and gets one back, a cycle late, for each write the bank sends to its SRAM.
 The A1 decision subtracts the writes still in the A1 register from the
