@@ -31,6 +31,7 @@ module fre_bank_station #(
   integer link_port;
   integer queue_port;
   integer queue_position;
+  integer rank;
   integer match_position;
   integer newer;
 
@@ -160,36 +161,62 @@ module fre_bank_station #(
   wire queue_hold = station_read & (station_index[7:1] == queue_index[7:1]);
   wire queue_send = (queue_count != {CW{1'b0}}) & ~queue_hold;
 
-  reg [CW-1:0]    push_position [0:3];
-  reg [CW-1:0]    queue_count_next;
-  reg [QD*8-1:0]  queue_index_next;
-  reg [QD*11-1:0] queue_next_next;
+  // pushes of the cycle, ranked in port order
+  reg [3:0] push_rank [0:3];
+  reg [2:0] push_total;
 
   always @(*) begin
-    queue_count_next = queue_count - {{(CW-1){1'b0}}, queue_send};
+    push_total = 3'd0;
     for (link_port = 0; link_port < 4; link_port = link_port + 1) begin
       link_push[link_port] = link_write_valid[link_port] & (link_write_bank[link_port*3 +: 3] == BANK_NUMBER);
-      push_position[link_port] = queue_count_next;
-      queue_count_next = queue_count_next + {{(CW-1){1'b0}}, link_push[link_port]};
+      push_rank[link_port] = 4'd1 << push_total[1:0];
+      push_total = push_total + {2'd0, link_push[link_port]};
     end
   end
 
+  // the k-th push of a cycle lands at the count plus k, one place lower when the head leaves. both cases are
+  // decoded from the count register alone, and the send picks one at the end, because the pushes and the send
+  // settle late.
+  reg [3:0] slot_kept [0:QD-1];
+  reg [3:0] slot_sent [0:QD-1];
+
   always @(*) begin
-    queue_index_next = queue_index;
-    queue_next_next = queue_next;
-    if (queue_send) begin
-      queue_index_next = {8'd0, queue_index[QD*8-1:8]};
-      queue_next_next = {11'd0, queue_next[QD*11-1:11]};
+    for (queue_position = 0; queue_position < QD; queue_position = queue_position + 1) begin
+      for (rank = 0; rank < 4; rank = rank + 1) begin
+        slot_kept[queue_position][rank] = queue_count + rank == queue_position;
+        slot_sent[queue_position][rank] = queue_count + rank == queue_position + 1;
+      end
     end
+  end
+
+  reg [QD*8-1:0]  index_kept;
+  reg [QD*8-1:0]  index_sent;
+  reg [QD*11-1:0] next_kept;
+  reg [QD*11-1:0] next_sent;
+
+  always @(*) begin
+    index_kept = queue_index;
+    next_kept = queue_next;
+    index_sent = {8'd0, queue_index[QD*8-1:8]};
+    next_sent = {11'd0, queue_next[QD*11-1:11]};
     for (queue_position = 0; queue_position < QD; queue_position = queue_position + 1) begin
       for (queue_port = 0; queue_port < 4; queue_port = queue_port + 1) begin
-        if (link_push[queue_port] && push_position[queue_port] == queue_position[CW-1:0]) begin
-          queue_index_next[queue_position*8 +: 8] = link_write_index[queue_port*8 +: 8];
-          queue_next_next[queue_position*11 +: 11] = link_write_next[queue_port*11 +: 11];
+        if (link_push[queue_port] && |(push_rank[queue_port] & slot_kept[queue_position])) begin
+          index_kept[queue_position*8 +: 8] = link_write_index[queue_port*8 +: 8];
+          next_kept[queue_position*11 +: 11] = link_write_next[queue_port*11 +: 11];
+        end
+        if (link_push[queue_port] && |(push_rank[queue_port] & slot_sent[queue_position])) begin
+          index_sent[queue_position*8 +: 8] = link_write_index[queue_port*8 +: 8];
+          next_sent[queue_position*11 +: 11] = link_write_next[queue_port*11 +: 11];
         end
       end
     end
   end
+
+  wire [CW-1:0]    count_kept = queue_count + {{(CW-3){1'b0}}, push_total};
+  wire [CW-1:0]    queue_count_next = queue_send ? count_kept - {{(CW-1){1'b0}}, 1'b1} : count_kept;
+  wire [QD*8-1:0]  queue_index_next = queue_send ? index_sent : index_kept;
+  wire [QD*11-1:0] queue_next_next = queue_send ? next_sent : next_kept;
 
   always @(posedge clk) begin
     if (reset) begin

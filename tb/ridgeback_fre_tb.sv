@@ -894,6 +894,7 @@ module ridgeback_fre_tb;
   bit link_model_sent;
   int link_model_fullest;
   int link_model_holds;
+  int link_model_hold_sizes [$];
   int link_model_stalls;
   int link_model_mismatches;
 
@@ -910,6 +911,7 @@ module ridgeback_fre_tb;
     link_model_sent = 0;
     link_model_fullest = 0;
     link_model_holds = 0;
+    link_model_hold_sizes.delete();
     link_model_stalls = 0;
     link_model_mismatches = 0;
     link_model_on = 1;
@@ -959,6 +961,8 @@ module ridgeback_fre_tb;
         read_now |= reads[k] == t;
     end
     link_model_holds += read_now;
+    if (read_now)
+      link_model_hold_sizes.push_back(link_model_queue.size());
     link_model_sent = link_model_queue.size() > 0 && !read_now;
     if (link_model_sent)
       void'(link_model_queue.pop_front());
@@ -2749,19 +2753,24 @@ module ridgeback_fre_tb;
   // a core reset first makes each bank hand out its entries from 0 up, which puts the two singles on an
   // even entry and the next of the tails' bank, one link word: the head write waits on the read of the
   // first single, is sent, and the next waits on the read of the second. the groups are also decided one
-  // cycle early, with no second single, and one cycle late, and all three are run in every bank
+  // cycle early, with no second single, and one cycle late, and all three are run in every bank.
+  // a fourth run keeps the timing of the second but leaves ports 2 and 3 out of the third group, so the
+  // second wait meets 9 writes with a write on every port behind it, and the first of those lands in
+  // place 9 of a queue that keeps its head
   task automatic link_queue_full();
     int latency;
     int fullest [3];
     measure_latency(4);
     latency = int'(replay_latency);
-    for (int phase = 0; phase < 24; phase++) begin
-      int target = phase / 3;
-      int shift = phase % 3 - 1;
+    for (int phase = 0; phase < 32; phase++) begin
+      int target = phase / 4;
+      bit short_group = phase % 4 == 3;
+      int shift = short_group ? 0 : phase % 4 - 1;
       logic [35:0] hold_page = fresh_page();
       longint unsigned setup [$];
       longint planned [$];
       longint unsigned ids [$];
+      int slots [$];
       longint unsigned singles [$];
       longint word_reads [$];
       int chains [$];
@@ -2825,22 +2834,26 @@ module ridgeback_fre_tb;
         chains.push_back(21);
       end
       for (int s = 1; chains.size() < 5 * PORTS; s++)
-        chains.push_back(s);
+        chains.push_back(short_group && chains.size() / PORTS == 2 && chains.size() % PORTS >= 2 ? -1 : s);
 
       // five groups in consecutive cycles, each beat a link write into that bank
       foreach (chains[k]) begin
+        if (chains[k] < 0)
+          continue;
         ids.push_back(requests.push(chains[k], 0, $urandom_range(0, 1), clean_pages[(k + 1) % 4], 1, k % PORTS,
                                     first_group + k / PORTS));
+        slots.push_back(k);
         if (chains[k] == 0 || chains[k] == 21)
-          link_model_reads[ids[k]] = word_reads;
+          link_model_reads[ids[$]] = word_reads;
         else
-          link_model_reads[ids[k]] = {};
+          link_model_reads[ids[$]] = {};
       end
       foreach (ids[k]) begin
+        int slot = slots[k];
         wait_parked(ids[k], 200);
-        if (k < 4 * PORTS && park_cycle_of[ids[k]] != first_group + k / PORTS)
-          fail($sformatf("full link queue: beat of stream %0d parked in cycle %0d, planned %0d", chains[k],
-                         park_cycle_of[ids[k]], first_group + k / PORTS));
+        if (slot < 4 * PORTS && park_cycle_of[ids[k]] != first_group + slot / PORTS)
+          fail($sformatf("full link queue: beat of stream %0d parked in cycle %0d, planned %0d", chains[slot],
+                         park_cycle_of[ids[k]], first_group + slot / PORTS));
       end
       foreach (singles[k]) begin
         wait_replayed(singles[k], 200);
@@ -2853,10 +2866,18 @@ module ridgeback_fre_tb;
       link_model_on = 0;
       if (!link_model_idle())
         fail("full link queue: the queue still held writes 200 cycles after the last park");
-      if (shift == 0 && link_model_fullest != LINK_QUEUE_DEPTH - 1)
+      if (shift == 0 && !short_group && link_model_fullest != LINK_QUEUE_DEPTH - 1)
         fail($sformatf("full link queue: the queue of bank %0d held at most %0d writes, expected %0d", bank,
                        link_model_fullest, LINK_QUEUE_DEPTH - 1));
-      fullest[shift + 1] = link_model_fullest;
+      if (short_group && (link_model_hold_sizes.size() != 2 || link_model_hold_sizes[0] != 4 || link_model_hold_sizes[1] != 9)) begin
+        string sizes = "";
+        foreach (link_model_hold_sizes[k])
+          sizes = $sformatf("%s %0d", sizes, link_model_hold_sizes[k]);
+        fail($sformatf("full link queue: with a short third group the head of bank %0d waited with%s writes queued, planned 4 and 9",
+                       bank, sizes == "" ? " no" : sizes));
+      end
+      if (!short_group)
+        fullest[shift + 1] = link_model_fullest;
 
       host_schedule(resume_command(entry_of_page(hold_page), hold_page), cyc + 1, 1);
       foreach (ids[k])
@@ -2866,6 +2887,9 @@ module ridgeback_fre_tb;
       if (shift == 1)
         $display("cycle %0d: 20 link writes behind tails in bank %0d, the first four decided a cycle before, in and a cycle after the first single's grant: fullest queue %0d, %0d and %0d",
                  cyc, target, fullest[0], fullest[1], fullest[2]);
+      if (short_group)
+        $display("cycle %0d: 18 link writes behind tails in bank %0d with a short third group: fullest queue %0d", cyc,
+                 target, link_model_fullest);
     end
   endtask
 
