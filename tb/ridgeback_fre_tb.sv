@@ -2507,6 +2507,7 @@ module ridgeback_fre_tb;
     link_backlog();
     bank_preference();
     link_queue_full();
+    link_queue_reuse();
     min_replays = 2000;
     min_records = 20;
     min_accesses = 10;
@@ -2891,6 +2892,119 @@ module ridgeback_fre_tb;
         $display("cycle %0d: 18 link writes behind tails in bank %0d with a short third group: fullest queue %0d", cyc,
                  target, link_model_fullest);
     end
+  endtask
+
+  // entry taken again with its old link write queued
+  // single 17 is freed by its page check while the link write behind it is still queued. single 18 takes
+  // the entry again and its next beat chains behind it two cycles before the grant, too early for the next
+  // field, so the read of the second life meets both writes and takes its link from the bypass. after a
+  // core reset sixteen stopped tails fill entries 0 to 15 of the target bank, and at four beats a cycle the
+  // pointer gives that bank every other cycle, so the freed entry comes back as the reserve four cycles
+  // after its free
+  task automatic link_queue_reuse();
+    int latency = int'(replay_latency);
+    for (int target = 0; target < 8; target++) begin
+      logic [35:0] hold_page = fresh_page();
+      bit seen [MAX_STREAMS];
+      longint unsigned setup [$];
+      longint planned [$];
+      longint unsigned ids [$];
+      longint unsigned first_single;
+      longint unsigned first_next;
+      longint unsigned second_single;
+      longint unsigned second_next;
+      longint base;
+      int placed = 0;
+      int chained = 0;
+      int sinks = 0;
+      int lead;
+      int slot;
+      host_auto = 0;
+      wait_idle(3000, "link reuse");
+      reset_pulse(1, 0, 8);
+      wait_cycles(20);
+      wait_idle(3000, "link reuse");
+      foreach (seen[s])
+        seen[s] = 0;
+
+      // stopped tails in the target bank
+      base = cyc + 3;
+      for (int k = 0; placed < 16; k++) begin
+        bit tail = (int'(reference.parked_beats) + k) % 8 == target;
+        int stream = tail ? 1 + placed : 24 + k % 8;
+        setup.push_back(requests.push(stream, !seen[stream], 0, seen[stream] ? clean_pages[k % 4] : hold_page, 1, 0,
+                                      base + k));
+        planned.push_back(base + k);
+        seen[stream] = 1;
+        placed += tail;
+      end
+      wait_idle_parks(400);
+      wait_cycles(6);
+      foreach (setup[k])
+        if (park_cycle_of[setup[k]] != planned[k]) begin
+          fail($sformatf("link reuse: set-up beat %0d parked in cycle %0d, planned %0d", k, park_cycle_of[setup[k]],
+                         planned[k]));
+          break;
+        end
+      planned.delete();
+
+      // four beats a cycle, the target bank on port slot in even cycles
+      lead = (target - int'(reference.parked_beats % 8) + 8) % 8 < 4 ? 2 : 1;
+      slot = (target - int'(reference.parked_beats % 8) - 4 * lead + 16) % 8;
+      base = cyc + 3 + lead;
+      for (int t = -lead; t <= 13; t++)
+        for (int p = 0; p < PORTS; p++) begin
+          int stream = 24 + p;
+          bit miss = 0;
+          if (t == 4 || t == 5 || ((t == 7 || t == 13) && p < 3)) begin
+            stream = 1 + chained;
+            chained++;
+          end else if (t == 7 || t == 13) begin
+            stream = t == 7 ? 17 : 18;
+          end else if (t % 2 == 0 && p == slot) begin
+            stream = t == 0 ? 17 : t == 12 ? 18 : 19 + sinks;
+            miss = t != 0 && t != 12;
+            sinks += miss;
+          end
+          ids.push_back(requests.push(stream, miss, 0, miss ? hold_page : clean_pages[(t + p + 4) % 4], 1, p, base + t));
+          planned.push_back(base + t);
+          if (stream == 17)
+            if (t == 0)
+              first_single = ids[$];
+            else
+              first_next = ids[$];
+          if (stream == 18)
+            if (t == 12)
+              second_single = ids[$];
+            else
+              second_next = ids[$];
+        end
+      foreach (ids[k]) begin
+        wait_parked(ids[k], 200);
+        if (park_cycle_of[ids[k]] != planned[k])
+          fail($sformatf("link reuse: beat %0d parked in cycle %0d, planned %0d", k, park_cycle_of[ids[k]], planned[k]));
+      end
+
+      // singles at the fixed latency, next beats seven cycles on
+      wait_replayed(second_next, 200);
+      if (replay_cycle_of[first_single] - park_cycle_of[first_single] != latency
+          || replay_cycle_of[second_single] - park_cycle_of[second_single] != latency)
+        fail($sformatf("link reuse: singles replayed %0d and %0d cycles after their parks, expected %0d",
+                       replay_cycle_of[first_single] - park_cycle_of[first_single],
+                       replay_cycle_of[second_single] - park_cycle_of[second_single], latency));
+      if (replay_cycle_of[first_next] != replay_cycle_of[first_single] + 7
+          || replay_cycle_of[second_next] != replay_cycle_of[second_single] + 7)
+        fail($sformatf("link reuse: next beats replayed %0d and %0d cycles after their singles, expected 7",
+                       replay_cycle_of[first_next] - replay_cycle_of[first_single],
+                       replay_cycle_of[second_next] - replay_cycle_of[second_single]));
+
+      host_schedule(resume_command(entry_of_page(hold_page), hold_page), cyc + 1, 1);
+      foreach (ids[k])
+        wait_replayed(ids[k], 2000);
+      host_auto = 1;
+      wait_idle(3000, "link reuse");
+    end
+    $display("cycle %0d: entry taken again with its old link write queued, in every bank", cyc);
   endtask
 
   task automatic wait_idle_parks(int timeout);
