@@ -38,6 +38,8 @@ r26  1a9a827  global route   -174.5    -93.1     -1.9     3,071     --       17,
 r27  d83878e  GDS            -126.2    -82.5     -3.1     3,190     273      17,630 um2  ECO with free legalization, sign-off
 r28  f584900  global route   -77.2     -23.2     -5.3     4,317     --       17,630 um2  delay cells as park beat port buffers
 r29  334ce23  detail round   -81.3     -30.6     +7.9     4,467     215      17,630 um2  far quadrant buffers toward their loads
+r30  b59b1cd  GDS            -202.4    -250.1    -27.5    3,277     12       19,256 um2  link queues of 16, sign-off in parts
+r31  6ecd213  global route   -97.3     -29.4     +1.3     1,312     --       19,443 um2  link queue pushes decoded from the count
 ===  =======  =============  ========  ========  =======  ========  =======  ==========  ================================
 
 r11 stopped in detailed routing, whose first round left 341,615 router
@@ -79,6 +81,10 @@ r28 gives run64's timing at global route; it placed run52's netlist with
 the port buffers of f584900.
 r29 gives run65's timing at global route, run64's placement with the tree
 of 334ce23, and the router's violations after its 15 rounds.
+r30 gives the sign-off command's setup and hold (at SS) on run70's final
+layout, without the ECO stage, its global route's overflow and the router's
+violations after its 15 rounds.
+r31 gives run71's timing at global route.
 
 r04, r07 and every run from r09 on are placed with setup repair, the others
 without. From r07 on, repair may swap cells to SLVT. r09 gives its figures at

@@ -44,26 +44,35 @@ run71
 -----
 
 run71 synthesized and placed the change with the same settings on four
-threads, beside run70's tree and global route.
+threads beside run70's tree and global route, and took it through the tree
+stage and the global route on two threads while run70 routed.
 
-====================================  =====================  =====================
-Figure                                run70 (b59b1cd)        run71
-====================================  =====================  =====================
-synthesized cells                     124,284                126,176
-synthesized area                      47,192.5 um2           47,309.3 um2
-setup before the placement's repair   -312.2 ps, 3,872       -153.8 ps, 2,794
-                                      endpoints              endpoints
-setup after the placement's repair    -116.6 ps, -253.2 ns   -37.9 ps, -0.09 ns
-placed cell area                      52,516 um2             52,745 um2
-====================================  =====================  =====================
+=================================================  =====================  =====================
+Figure                                             run70 (b59b1cd)        run71
+=================================================  =====================  =====================
+synthesized cells                                  124,284                126,176
+synthesized area                                   47,192.5 um2           47,309.3 um2
+setup before the placement's repair, SS            -312.2 ps              -153.8 ps
+setup after the placement's repair, SS             -116.6 ps, -253.2 ns   -37.9 ps, -0.09 ns
+placed cell area                                   52,516 um2             52,745 um2
+tree target (every driver at its largest size)     327.5 ps               324.8 ps
+setup after the tree stage's repair, SS            -171.9 ps, -81.7 ns    -49.2 ps, -3.6 ns
+hold after the tree stage's repair, SS and FF      +21.0 ps, +4.7 ps      +9.9 ps, -4.4 ps
+global route overflow                              3,277                  1,312
+setup at SS on global-route parasitics             -178.2 ps, -135.1 ns   -97.3 ps, -29.4 ns
+hold at SS on global-route parasitics              -16.7 ps               +1.3 ps
+=================================================  =====================  =====================
 
 The RTL before b59b1cd (8 places, ca8f8f8) synthesized to 112,259 cells and
-45,643.9 um2. The worst endpoint before repair is now the replay arbiter's
-`grant_index`, not a queue.
+45,643.9 um2. The worst endpoint before the placement's repair is now the
+replay arbiter's `grant_index`, not a queue. run71's placement passed
+`make constraints check_floorplan` (utilization 53.6% of the free core)
+and `make early`. After the tree stage hold missed by 4.4 ps at FF (-11.5 ps
+of TNS), and the global route's overflow fell on every layer (M4 502, M6
+413, M2 376).
 
 Not run
 -------
 
-run71 was not taken past placement in this run; the tree, the routes and
-sign-off of the change are still to come, and run70's layout (r30) is the
-one signed off.
+run71 has not been routed or signed off; run70's layout (r30) is the one
+signed off, and its RTL differs from run71's only in this decode.
