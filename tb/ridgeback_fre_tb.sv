@@ -2508,6 +2508,7 @@ module ridgeback_fre_tb;
     bank_preference();
     link_queue_full();
     link_queue_reuse();
+    link_queue_deep_reuse();
     min_replays = 2000;
     min_records = 20;
     min_accesses = 10;
@@ -3005,6 +3006,174 @@ module ridgeback_fre_tb;
       wait_idle(3000, "link reuse");
     end
     $display("cycle %0d: entry taken again with its old link write queued, in every bank", cyc);
+  endtask
+
+  // entry taken again with its old link write deep in the queue
+  // the read of the second life meets both writes at places 7 and 13, which the queue holds only while its
+  // head waits on reads of its own word. after a core reset sixteen stopped tails fill entries 0 to 15 of
+  // the target bank, and lead beats turn the pointer so that port 1 meets that bank in even cycles. single
+  // 17 takes entry 16 in cycle 0, and the beat behind it is decided as the single's page check frees the
+  // entry, so it starts the stream again and its write stays queued. single 18 takes the entry back in
+  // cycle 12. writes behind the tails go in from cycles 6 to 8 and 12 to 13, and the tails of streams 1 to
+  // 3, 5 and 6 are released so that the head waits on reads in cycles 9 and 10, 14, and 16 and 17. grants
+  // of the target bank stay off the cycles in which it takes 19, 20 and entry 16, since a granted bank
+  // takes no park. a beat in cycle 14 then waits on the credits until the queue has drained to 11, and the
+  // link model holds the block's readies to the queue that these reads leave
+  task automatic link_queue_deep_reuse();
+    int latency = int'(replay_latency);
+    int released [5] = '{1, 2, 3, 5, 6};
+    longint reads [5];
+    int sizes_expected [$] = '{4, 8, 9, 14, 14};
+    for (int target = 0; target < 8; target++) begin
+      logic [35:0] hold_page = fresh_page();
+      logic [35:0] release_page [3];
+      bit seen [MAX_STREAMS];
+      int port_stream [14][PORTS];
+      longint unsigned setup [$];
+      longint planned [$];
+      longint unsigned ids [$];
+      longint unsigned tails [MAX_STREAMS];
+      longint unsigned singles [2];
+      longint unsigned late_next;
+      longint unsigned second_next;
+      longint base;
+      string sizes = "";
+      int placed = 0;
+      int lead;
+      host_auto = 0;
+      wait_idle(3000, "deep link reuse");
+      reset_pulse(1, 0, 8);
+      wait_cycles(20);
+      wait_idle(3000, "deep link reuse");
+      foreach (seen[s])
+        seen[s] = 0;
+
+      // pages drawn here, as Verilator leaves all but the first element of a pattern initializer at zero
+      foreach (release_page[k])
+        release_page[k] = fresh_page();
+
+      // stopped tails in the target bank, streams 1 and 2, 3, and 5 and 6 on pages of their own
+      base = cyc + 3;
+      for (int k = 0; placed < 16; k++) begin
+        bit tail = (int'(reference.parked_beats) + k) % 8 == target;
+        int stream = tail ? 1 + placed : 24 + k % 8;
+        logic [35:0] page = stream <= 2 ? release_page[0] : stream == 3 ? release_page[1]
+                            : stream == 5 || stream == 6 ? release_page[2] : hold_page;
+        setup.push_back(requests.push(stream, !seen[stream], 0, seen[stream] ? clean_pages[k % 4] : page, 1, 0,
+                                      base + k));
+        planned.push_back(base + k);
+        if (tail)
+          tails[stream] = setup[$];
+        seen[stream] = 1;
+        placed += tail;
+      end
+      wait_idle_parks(400);
+      wait_cycles(6);
+      foreach (setup[k])
+        if (park_cycle_of[setup[k]] != planned[k]) begin
+          fail($sformatf("deep link reuse: set-up beat %0d parked in cycle %0d, planned %0d", k, park_cycle_of[setup[k]],
+                         planned[k]));
+          break;
+        end
+      planned.delete();
+
+      // streams by cycle and port, stopped fillers 24 to 27 where zero
+      foreach (port_stream[t, p])
+        port_stream[t][p] = 0;
+      port_stream[0][1] = 17;
+      port_stream[2][1] = 19;
+      port_stream[4][1] = 20;
+      port_stream[6] = '{1, 4, 7, 3};
+      port_stream[7] = '{5, 2, 6, 8};
+      port_stream[8] = '{9, 10, 11, 17};
+      port_stream[10][1] = 21;
+      port_stream[12] = '{12, 18, 13, 0};
+      port_stream[13] = '{14, 15, 16, 18};
+
+      // lead beats, then the burst and one beat in cycle 14
+      link_model_start();
+      lead = (target - 1 - int'(reference.parked_beats % 8) + 16) % 8;
+      base = cyc + 3 + (lead + PORTS - 1) / PORTS;
+      for (int k = 0; k < lead; k++) begin
+        int stream = 24 + k % PORTS;
+        ids.push_back(requests.push(stream, !seen[stream], 0, seen[stream] ? clean_pages[k % 4] : hold_page, 1,
+                                    k % PORTS, base - (lead + PORTS - 1) / PORTS + k / PORTS));
+        planned.push_back(base - (lead + PORTS - 1) / PORTS + k / PORTS);
+        seen[stream] = 1;
+      end
+      for (int t = 0; t <= 14; t++)
+        for (int p = 0; p < (t < 14 ? PORTS : 1); p++) begin
+          int stream = t < 14 && port_stream[t][p] > 0 ? port_stream[t][p] : 24 + p;
+          bit miss = stream > 18 && !seen[stream];
+          ids.push_back(requests.push(stream, miss, 0, miss ? hold_page : clean_pages[(t + p) % 4], 1, p, base + t));
+          planned.push_back(base + t);
+          seen[stream] = 1;
+          if (t < 14 && stream <= 16 && port_stream[t][p] > 0)
+            link_model_reads[ids[$]] = stream <= 2 ? '{base + 9, base + 10} : stream <= 4 ? '{base + 14}
+                                       : stream <= 6 ? '{base + 16, base + 17} : '{};
+          if (t == 8 && stream == 17 || t == 13 && stream == 18)
+            link_model_reads[ids[$]] = '{base + 6, base + 18};
+          if (t == 0 && p == 1)
+            singles[0] = ids[$];
+          if (t == 8 && p == 3)
+            late_next = ids[$];
+          if (t == 12 && p == 1)
+            singles[1] = ids[$];
+          if (t == 13 && p == 3)
+            second_next = ids[$];
+        end
+      host_schedule(resume_command(entry_of_page(release_page[0]), release_page[0]), base + 3, 1);
+      host_schedule(resume_command(entry_of_page(release_page[1]), release_page[1]), base + 8, 1);
+      host_schedule(resume_command(entry_of_page(release_page[2]), release_page[2]), base + 10, 1);
+      foreach (ids[k]) begin
+        wait_parked(ids[k], 200);
+        if (park_cycle_of[ids[k]] != planned[k])
+          fail($sformatf("deep link reuse: beat %0d parked in cycle %0d, planned %0d", k, park_cycle_of[ids[k]],
+                         planned[k]));
+      end
+
+      // reads of the released tails, a station read being five cycles ahead of its replay
+      foreach (released[k]) begin
+        wait_replayed(tails[released[k]], 200);
+        reads[k] = replay_cycle_of[tails[released[k]]] - latency + 6 - base;
+      end
+      if (reads[0] + reads[1] != 19 || (reads[0] - reads[1]) * (reads[0] - reads[1]) != 1 || reads[2] != 14
+          || reads[3] + reads[4] != 33 || (reads[3] - reads[4]) * (reads[3] - reads[4]) != 1)
+        fail($sformatf("deep link reuse: tails of streams 1, 2, 3, 5 and 6 read in cycles %0d, %0d, %0d, %0d and %0d of bank %0d, planned 9 and 10, 14, 16 and 17",
+                       reads[0], reads[1], reads[2], reads[3], reads[4], target));
+
+      // singles at the fixed latency, the late next beat nine cycles on and the second next seven
+      wait_replayed(second_next, 200);
+      if (replay_cycle_of[singles[0]] - park_cycle_of[singles[0]] != latency
+          || replay_cycle_of[singles[1]] - park_cycle_of[singles[1]] != latency)
+        fail($sformatf("deep link reuse: singles replayed %0d and %0d cycles after their parks, expected %0d",
+                       replay_cycle_of[singles[0]] - park_cycle_of[singles[0]],
+                       replay_cycle_of[singles[1]] - park_cycle_of[singles[1]], latency));
+      if (replay_cycle_of[late_next] != replay_cycle_of[singles[0]] + 9
+          || replay_cycle_of[second_next] != replay_cycle_of[singles[1]] + 7)
+        fail($sformatf("deep link reuse: next beats replayed %0d and %0d cycles after their singles, expected 9 and 7",
+                       replay_cycle_of[late_next] - replay_cycle_of[singles[0]],
+                       replay_cycle_of[second_next] - replay_cycle_of[singles[1]]));
+
+      // waits of the head in the model
+      for (int waited = 0; !link_model_idle() && waited < 200; waited++)
+        wait_cycles(1);
+      link_model_on = 0;
+      if (!link_model_idle())
+        fail("deep link reuse: the queue still held writes 200 cycles after the last park");
+      foreach (link_model_hold_sizes[k])
+        sizes = $sformatf("%s %0d", sizes, link_model_hold_sizes[k]);
+      if (link_model_hold_sizes != sizes_expected || link_model_fullest != 14 || link_model_stalls != 6)
+        fail($sformatf("deep link reuse: the head of bank %0d waited with%s writes queued, fullest %0d, %0d decisions stopped; planned 4, 8, 9, 14 and 14, fullest 14, 6 stopped",
+                       target, sizes == "" ? " no" : sizes, link_model_fullest, link_model_stalls));
+
+      host_schedule(resume_command(entry_of_page(hold_page), hold_page), cyc + 1, 1);
+      foreach (ids[k])
+        wait_replayed(ids[k], 2000);
+      host_auto = 1;
+      wait_idle(3000, "deep link reuse");
+    end
+    $display("cycle %0d: entry taken again with its old link writes at places 7 and 13 of 14, in every bank", cyc);
   endtask
 
   task automatic wait_idle_parks(int timeout);
